@@ -1,0 +1,433 @@
+PSYNC specification
+===================
+
+PSYNC is the preamble pilot synchronizer of an ATSC 3.0 demodulator. It sits
+between the FFT and the equalizer, stores one 32K preamble symbol as
+differential products, correlates them against the known differential pilot
+signs at every integer carrier offset of the search range, picks the winning
+offset and turns the phase of the winning correlation into fine timing. Once
+per frame a loop filter updates the frequency and timing corrections, which
+cross to the front-end clock domain by handshake, so the loop closes through
+successive preambles.
+
+The block is one flat level, ``psync``, built on IHP SG13G2 with 14
+RM_IHPSG13_1P_512x64_c2_bm_bist and 2 RM_IHPSG13_1P_512x32_c2_bm_bist macros.
+The core clock runs at 120 MHz. The B0 respin, ``psync_b0``, is a metal-only
+change of the routed A0 database (see B0 respin).
+
+Ports, registers and packet formats are given in the interface description
+(PSYNC interface). This document gives the arithmetic, the memory map, the
+pipeline and the implementation plan. Every number that verification needs is
+given here once.
+
+Operation
+---------
+
+A frame is handled in five steps:
+
+1. ``bs_valid`` with ``bs_structure`` selects the sign table whose structure
+   code matches, and the frame's settings are copied from the configuration
+   registers (the frame is *armed*).
+2. The next ``fft_sos`` starts the capture. Two carriers arrive per accepted
+   beat, and the differential products are written to the product store.
+3. As soon as the last stored word is written, the search starts. The
+   correlator lanes read the store once per pass, one word per cycle, with no
+   idle cycle between passes.
+4. After the last pass the peak search gives the winning offset and lock
+   flag on ``res_*``, and the phase estimator gives the fine timing.
+5. The loop filter updates the corrections, and the new correction words are
+   sent to the front-end clock domain.
+
+A frame whose structure code matches no table, or whose table is not fully
+loaded when its search would start, is *skipped*: nothing is searched,
+``res_lock`` is cleared and the status register records the reason.
+
+Carrier stream
+--------------
+
+Every FFT symbol streams all N = 32,768 bins in ascending frequency. The beat
+with ``fft_sos`` carries bins 0 and 1 (frequencies -N/2 and -N/2+1), and beat
+c carries bins n = 2c in ``fft_data[23:0]`` and n = 2c+1 in
+``fft_data[47:24]``. The DC carrier is bin 16,384. Each carrier is
+{Q[11:0], I[11:0]} in two's complement. A symbol is 16,384 beats.
+
+Preamble structures
+-------------------
+
+A structure is described by three numbers that the configuration gives for each
+of the two sign tables: its pilot spacing Dx (3 to 32), its number of active
+carriers NoC (odd, 3 to 28,479) and its differential pilot signs. Active carrier
+a (0 to NoC-1) is bin n = a - (NoC-1)/2 + 16,384, so the centre active carrier
+is the DC bin.
+
+Pilots stand at a = m Dx for m = 0 to P, where P = floor((NoC-1)/Dx). The
+differential pair m joins pilot m and pilot m+1, so there are P pairs
+(m = 0 to P-1), and P is at most 16,384. The sign c[m] of pair m is +1 or -1.
+Table word m/32, bit m mod 32, holds c[m]: 0 stands for +1, 1 for -1. Bits
+beyond pair P-1 are not used.
+
+Differential products and the product store
+-------------------------------------------
+
+Stored index s (0 to 28,671) stands for bin k = s + 2048, so the product formed
+on the DC bin is always at s = 14,336 whatever the structure. Every s is
+stored, which covers every structure allowed above together with the search
+margins of 96 carriers.
+
+The product is
+
+  d[s] = X[k] conj(X[k + Dx])
+
+with Dx of the frame. In full precision
+
+  p_I = I1 I2 + Q1 Q2,   p_Q = Q1 I2 - I1 Q2
+
+where (I1, Q1) is X[k] and (I2, Q2) is X[k+Dx]. Each part is quantized with the
+frame's product shift S (0 to 15):
+
+  q = sat(floor((p + h) / 2^S)),  h = 2^(S-1) for S > 0, else 0
+
+where sat() limits to -127 to +127. Products saturate symmetrically, so a
+negated product still fits in 8 bits.
+
+Four products make one 64-bit store word. Word w holds s = 4w to 4w+3, product
+j (s = 4w+j) in bits [16j+15:16j] as {Q[7:0], I[7:0]}. Word w lies in bank
+b = w / 512 at address w mod 512, so 14 banks hold 7,168 words. The DC product
+is in word 3,584: bank 7, address 0, bits [15:0].
+
+Correlation
+-----------
+
+The first pilot of the frame's structure is at stored index
+s_0 = 14,336 - (NoC-1)/2, and pair m at s_m = s_0 + m Dx. For an integer
+offset o (carriers, positive towards higher frequency) the correlation is
+
+  C(o) = sum over m = 0 to P-1 of c[m] d[s_m + o]
+
+accumulated in 24 bits for each of I and Q; with |q| at most 127 and P at most
+16,384 it cannot overflow. Its magnitude is the L1 norm
+
+  M(o) = |C_I(o)| + |C_Q(o)|
+
+in 25 bits. The search covers o = o_min + p LANES + l, for pass p = 0 to
+passes-1 and lane l = 0 to LANES-1. The default range is o_min = -96 with
+192/LANES passes, which covers -96 to +95. A configured range must satisfy
+o_min >= -96 and o_min + passes LANES <= 96.
+
+The winning offset o* has the largest M. Of equal magnitudes the lowest offset
+wins. The frame is locked when M(o*) >= T, the frame's lock threshold.
+
+Pass windows
+------------
+
+Pass p with base offset o_p = o_min + p LANES reads the words
+
+  w_first(p) = floor((s_0 + o_p) / 4)  to  w_last(p) = floor((s_{P-1} + o_p + LANES - 1) / 4)
+
+one word a cycle, in ascending order. The next pass starts in the cycle after
+the last read of the one before. At 32 lanes and the largest structure
+(NoC = 27,649, Dx = 3, P = 9,216) a pass reads 6,920 or 6,921 words, and six
+passes take 41,526 read cycles.
+
+Each lane sees every word of the pass and accumulates
+
+  sum over j = 0 to 3 of e[4w + j - o_l] d[4w + j]
+
+for each word w, where o_l = o_p + l and e[t] is the expanded pattern: c[m] at
+t = s_m and 0 elsewhere. Over the pass window this equals C(o_l) exactly.
+
+Fine timing
+-----------
+
+A timing offset of tau samples turns each product by 2 pi Dx tau / N, so the
+phase theta of C(o*) gives tau = theta N / (2 pi Dx). The phase is found by
+CORDIC vectoring on x = C_I(o*), y = C_Q(o*), with the angle z as a 16-bit
+binary angle (65,536 for a full turn), all arithmetic in two's complement wide
+enough not to overflow (26 bits for x and y):
+
+1. If x < 0, then x, y = -x, -y and z = 32,768; else z = 0.
+2. For i = 0 to 15: if y >= 0, then x, y, z = x + (y >> i), y - (x >> i),
+   z + A[i]; else x, y, z = x - (y >> i), y + (x >> i), z - A[i]. Shifts are
+   arithmetic, and z wraps modulo 65,536.
+3. theta is z read as a signed 16-bit number.
+
+The angle table is A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
+3, 1, 1, 0 (round(atan(2^-i) 65,536 / 2 pi)). The fine timing, in quarter
+samples, is
+
+  res_timing = floor(theta G / 4096)
+
+with G the frame's timing gain (12 bits, unsigned). For N = 32,768 the gain
+G = round(8192 / Dx) gives quarter samples (2,731 for Dx = 3, 256 for Dx = 32).
+
+Loop filter
+-----------
+
+The loop filter runs once per searched frame, one cycle after
+``res_timing_valid``, while CONTROL.loop_enable is set. It has two channels of
+the same form, frequency (error e_f = 256 o*, in 1/256 carrier) and timing
+(error e_t = res_timing, in quarter samples). Each channel has an integrator
+A and an output Y, both 24-bit signed and cleared by reset:
+
+  A' = sat24(A + (e >> KI))   if the channel's integral enable is set, else A' = A
+  Y' = sat24(Y + (e >> KP) + A')
+
+with arithmetic shifts, and sat24() limiting to -2^23 to 2^23-1. Y of the
+frequency channel is ``fe_freq_corr`` and Y of the timing channel is
+``fe_time_corr``, once they have crossed to clk_fe. The gains KP and KI (0 to
+15) of each channel are in the GAINS register.
+
+Pipeline and latency
+--------------------
+
+R is the clock edge at which an SRAM samples a read address. The read word
+and the per-pass results then move as follows.
+
+==========  ===========================================================
+edge        stage
+==========  ===========================================================
+R+1         DOUT capture register in the pair channel
+R+2         channel merge register
+R+3         bank mux root register
+R+4         quarter broadcast register
+R+5         group broadcast register, one per four lanes
+R+6         accumulator holds the sum including this word
+R+7         lane magnitude register
+R+8         group maximum of four lanes
+R+9         strip maximum
+R+10        best over passes
+R+11        ``res_offset``, ``res_lock`` and ``res_offset_valid`` registered
+==========  ===========================================================
+
+The requirement is 13 cycles from the final pass's last read to the winning
+offset, so two cycles are held in reserve. The phase estimator starts at
+``res_offset_valid`` and takes 16 iterations and a scaling step, so
+``res_timing_valid`` follows ``res_offset_valid`` by at most 24 cycles.
+
+Search time
+-----------
+
+The workload run prints ``FIGURE search_cycles N``, counted from the cycle that
+accepts the last carrier of the symbol to the cycle in which
+``res_offset_valid`` is high, and ``FIGURE search_passes P``. The specification
+holds search_cycles x 6 / search_passes to 42,000 cycles, 7,000 a pass. Because
+the last stored word (word 7,167, bin 30,719 + Dx) is written about 1,000 beats
+before the end of the symbol, the search starts before the last carrier arrives
+when the FFT streams without gaps. At 32 lanes and the largest structure the
+passes take 41,526 cycles and the pipeline 11 more.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ==================================================
+clock          period     use
+=============  =========  ==================================================
+``clk_core``   8.333 ns   everything but the front-end output side
+``clk_fe``     18.084 ns  front-end correction outputs, asynchronous to core
+both, shift    40 ns      scan shift at 25 MHz
+=============  =========  ==================================================
+
+``rst_core_n`` and ``rst_fe_n`` are active low, asserted asynchronously and
+released synchronously through a two-flop reset synchronizer in their own
+domain. ``test_mode`` selects the raw reset ports in place of the synchronizers.
+What each reset clears, and its minimum length, is given in the interface
+description (Resets).
+
+The correction words cross to clk_fe by a four-phase request and acknowledge,
+each through a two-flop synchronizer. The core-side holding register has no
+reset, so a core reset in the middle of a transfer cannot change the word that
+clk_fe is about to capture. Only the request, the acknowledge and their state
+are reset.
+
+In shift mode both clocks run at 25 MHz. Every flop is a scan flop
+(``sg13g2_sdfrbpq_1``), stitched into 15 core chains balanced by length and one
+shorter clk_fe chain (chain 15), with no chain ending on a synchronizer's first
+stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low; the
+flow stitches the chains after the first global placement.
+
+Gated register groups are each bank's capture register, the lane accumulators
+of each group of four lanes, the loop filter state and the table load path.
+
+Memories
+--------
+
+======================  ==============================  =====  ===================  ==========================
+instance                macro                           count  size (um)            use
+======================  ==============================  =====  ===================  ==========================
+``u_bank[0..13]``       RM_IHPSG13_1P_512x64_c2_bm_bist 14     784.48 x 191.34      product store
+``u_table[0..1]``       RM_IHPSG13_1P_512x32_c2_bm_bist 2      416.64 x 191.34      sign tables
+======================  ==============================  =====  ===================  ==========================
+
+Every macro sits behind a wrapper (``psync_sram_512x64``,
+``psync_sram_512x32``). A_DLY is tied to 1, A_BM to all ones, A_BIST_EN and
+the other BIST inputs to 0. A bank is written only during capture and read
+only during search, so the single port never sees both. A sign table is written
+by table loads and read by the pattern generator during the search of its
+frame.
+
+The macro's clock-to-DOUT at the slow corner is 6.31 to 6.73 ns, so DOUT is
+captured in a register within about 20 um of its pins before any mux. With 5%
+OCV and 250 ps of uncertainty this leaves about 0.9 ns. The inputs need long
+hold (slow corner A_ADDR 0.85 to 1.38 ns, A_DIN 1.05 to 1.22 ns; fast corner
+0.34 and 0.41 ns), so each DIN, address and control pin gets one or two delay
+cells in the channel, about 80 a bank. Where the read path needs useful skew,
+the macros are clocked early, never late, since a late macro clock adds to
+every input hold.
+
+Unit partition
+--------------
+
+Every unit is one module in one file under ``rtl/``.
+
+=====================  ==============================================================
+unit                   function
+=====================  ==============================================================
+``psync``              top level: ports, unit instances, reset synchronizers
+``psync_fft_rx``       input registers, frame control (arming, capture, skip, end)
+``psync_diff``         Dx delay line, two complex conjugate multipliers, quantizer, packer
+``psync_store``        bank write sequencing, pass windows, read addresses, pass control
+``psync_bank``         one 512x64 macro with its input and DOUT capture registers
+``psync_rdmux``        AND-OR merge in each pair channel, OR chain to the root
+``psync_bcast``        root, quarter and group registers of the read word
+``psync_pattern``      two 512x32 sign tables, pattern generator, pattern chain
+``psync_lane``         sign weighting of four products, accumulate, L1 magnitude
+``psync_peak``         group and strip maximum, best over passes, ``res_offset`` and ``res_lock``
+``psync_phase``        CORDIC vectoring and scaling to ``res_timing``
+``psync_loop``         frequency and timing loop filters, clock-gated state
+``psync_cdc``          four-phase handshake of the correction words, clk_fe outputs
+``psync_cfg``          packet decoder, registers, per-frame copies, table load control
+``psync_sram_512x64``  wrapper of the 512x64 macro
+``psync_sram_512x32``  wrapper of the 512x32 macro
+``psync_clock_gate``   wrapper of ``sg13g2_slgcp_1``
+``psync_sync2``        two-flop synchronizer
+``psync_reset_sync``   reset synchronizer with the test-mode bypass
+=====================  ==============================================================
+
+The sizing parameter ``LANES`` of ``psync`` is 24, 32 or 48. It is set once by
+the first synthesis to whichever comes nearest the planned 32,000 cells.
+
+Unit interfaces
+---------------
+
+The signals between units are listed below, all in clk_core unless noted.
+``rst_n`` of a unit is the synchronized reset of its domain. Pulses are one
+cycle high.
+
+psync_fft_rx (frame control)
+  inputs ``fft_valid``, ``fft_sos``, ``fft_data[47:0]``, ``bs_valid``,
+  ``bs_structure[7:0]``; from cfg ``search_enable``, ``table_code0[7:0]``,
+  ``table_code1[7:0]``, ``table_loaded[1:0]``, ``table_dirty[1:0]``; from
+  store ``capture_complete`` (pulse, word 7,167 written) and
+  ``search_active``; from peak ``result_valid``; from loop ``loop_done``.
+  Outputs ``fft_ready``; ``frame_arm`` (pulse) with ``frame_table``;
+  ``beat_valid``, ``beat_index[13:0]``, ``beat_data[47:0]`` to diff (carriers
+  of the symbol in capture only); ``search_start`` and ``frame_skip``
+  (pulses) with ``skip_reason[1:0]``; ``frame_busy`` (armed to end of frame);
+  ``bs_ignored`` (pulse).
+
+psync_diff
+  inputs ``beat_valid``, ``beat_index[13:0]``, ``beat_data[47:0]``,
+  ``frame_dx[5:0]``, ``frame_shift[3:0]``. Outputs ``wr_valid``,
+  ``wr_index[12:0]`` and ``wr_data[63:0]``, at most one word every two
+  cycles.
+
+psync_store, psync_bank, psync_rdmux, psync_bcast, psync_pattern, psync_lane, psync_peak (search engine)
+  inputs ``wr_valid``, ``wr_index[12:0]``, ``wr_data[63:0]``; ``search_start``
+  with ``frame_table``, ``frame_dx[5:0]``, ``frame_noc[14:0]``,
+  ``frame_omin[7:0]``, ``frame_passes[3:0]``, ``frame_threshold[24:0]``;
+  ``frame_skip``; table load port ``load_valid``, ``load_table``,
+  ``load_addr[8:0]``, ``load_data[31:0]`` with ``load_ready`` back to cfg.
+  Outputs ``capture_complete``, ``search_active``, ``table_busy[1:0]``,
+  ``result_valid`` (with ``res_offset_valid``), ``result_offset[7:0]``,
+  ``result_lock``, ``result_magnitude[24:0]``, ``result_i[23:0]``,
+  ``result_q[23:0]``, and the ports ``res_offset_valid``, ``res_offset``,
+  ``res_lock``.
+
+psync_phase
+  inputs ``result_valid``, ``result_i``, ``result_q``, ``frame_gain[11:0]``.
+  Outputs the ports ``res_timing_valid`` and ``res_timing[15:0]``.
+
+psync_loop
+  inputs ``res_timing_valid``, ``res_timing``, ``result_offset``,
+  ``loop_enable``, ``frame_kp_f``, ``frame_ki_f``, ``frame_kp_t``,
+  ``frame_ki_t`` (4 bits each), ``frame_int_f``, ``frame_int_t``, ``scan_en``.
+  Outputs ``freq_corr[23:0]``, ``time_corr[23:0]``, ``corr_update`` (pulse,
+  new words) and ``loop_done`` (pulse, end of the frame's loop step, also when
+  the update is disabled).
+
+psync_cdc
+  inputs ``corr_update``, ``freq_corr``, ``time_corr`` (clk_core);
+  ``clk_fe`` and its reset. Outputs ``fe_corr_valid``, ``fe_freq_corr``,
+  ``fe_time_corr`` (clk_fe) and ``transfer_pending`` (clk_core).
+
+psync_cfg
+  the ``cfg_*`` ports; ``frame_arm``, ``frame_table``; status inputs.
+  Outputs the frame copies (``frame_dx``, ``frame_noc``, ``frame_omin``,
+  ``frame_passes``, ``frame_threshold``, ``frame_shift``, ``frame_gain``, the
+  loop gains), ``search_enable``, ``loop_enable``, ``table_code0/1``,
+  ``table_loaded``, ``table_dirty`` and the table load port.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip pressed between the FFT to the north and the
+equalizer to the south. The starting utilization is 52%, which fixes the
+outline at RTL freeze from the synthesized scan netlist, spares included; the
+outline never grows after that. Until then the die is the trial estimate of
+about 4,880 x 1,220 um.
+
+::
+
+  north: fft_*, bs_* above the spine
+  +------+-------------- north street: write data, address --------------+------+
+  | west | P0 | P1 | P2 | P3 |  spine: fft_rx,  | P4 | P5 | P6 | tables  | east |
+  | loop | pair columns of   |  diff, store     | banks 8..13  | pattern | cfg  |
+  | cdc  | banks 0..7        |                  |              |         | scan |
+  +------+------------------------------ south band ---------------------+------+
+  | lanes LANES-1 ... 0 (west to east), rdmux chain, bcast tree, peak, phase    |
+  +------------------------------ south: res_*, clk_core ------------------------+
+
+Each pair column holds two banks, the west one rotated R90 and the east one its
+mirror image, so both pin edges face a shared vertical channel of about 70 um
+with bit i of both macros at the same height. The channel holds both capture
+registers, the merge register, the input drivers and delay cells. Adjacent
+pairs stand back to back 20 um apart under a placement blockage. The read
+words merge along an OR chain towards the root under the spine, and the
+broadcast runs in the open south band, never through the SRAM field. The
+pattern chain starts at lane 0 under the sign tables at the east end.
+
+Metal1 to Metal5 carry signals. The grid uses Metal1 rails, Metal5 horizontal
+straps and TopMetal1 vertical straps, which are the block's supply pins.
+TopMetal2 belongs to the chip. In R90 the macros' Metal4 supply pins run
+horizontally, and VDD! lies mostly in a 38.8 um band beside the pin edge, so
+TopMetal1 straps are placed over that band of every macro as well as on the
+regular pitch. Static IR drop is within 3% per rail.
+
+Spare cells
+-----------
+
+A0 carries spare clusters of about 2% of the standard-cell area, placed after
+the first global placement on a grid over every row area, channels and the
+north street included, so that every standard cell lies within 75 um (between
+cell centres, on the routed layout) of a cluster. Small clusters (NAND2, NOR2,
+INV, MUX2) serve the channels and the street; full clusters (adding AND2, XOR2,
+A21OI and a scan flop on clk_core) go among the lanes, where they are densest,
+and around the write-data register and the loop filter. Their inputs are tied,
+and they are part of A0's timing and LVS.
+
+B0 respin
+---------
+
+B0 changes only metal and vias, and adds no flop and no cell.
+
+Change one nulls the product formed on the DC carrier before it is stored.
+Since that product is always at s = 14,336, the change compares the store's
+write word index with 3,584 and clears bits [15:0] of that word, about 35
+spare gates beside the write-data register, whatever the structure's Dx.
+
+Change two ANDs the loop filter's clock-gate enable with the lock flag, so a
+frame that did not lock leaves the loop state alone. The lock register is
+clocked outside the loop filter's gated group and loads with ``res_offset`` at
+R+11, and the loop's enable pulses only after ``res_timing_valid``, so the
+AND sees the current frame's flag.
