@@ -62,7 +62,7 @@ is the DC bin.
 
 Pilots stand at a = m Dx for m = 0 to P, where P = floor((NoC-1)/Dx). The
 differential pair m joins pilot m and pilot m+1, so there are P pairs
-(m = 0 to P-1), and P is at most 16,384. The sign c[m] of pair m is +1 or -1.
+(m = 0 to P-1). Within the limits above P is at most 9,492. The sign c[m] of pair m is +1 or -1.
 Table word m/32, bit m mod 32, holds c[m]: 0 stands for +1, 1 for -1. Bits
 beyond pair P-1 are not used.
 
@@ -105,7 +105,7 @@ offset o (carriers, positive towards higher frequency) the correlation is
   C(o) = sum over m = 0 to P-1 of c[m] d[s_m + o]
 
 accumulated in 24 bits for each of I and Q; with |q| at most 127 and P at most
-16,384 it cannot overflow. Its magnitude is the L1 norm
+9,492 it cannot overflow. Its magnitude is the L1 norm
 
   M(o) = |C_I(o)| + |C_Q(o)|
 
@@ -126,8 +126,9 @@ Pass p with base offset o_p = o_min + p LANES reads the words
 
 one word a cycle, in ascending order. The next pass starts in the cycle after
 the last read of the one before. At 32 lanes and the largest structure
-(NoC = 27,649, Dx = 3, P = 9,216) a pass reads 6,920 or 6,921 words, and six
-passes take 41,526 read cycles.
+(NoC = 27,649, Dx = 3, P = 9,216) with the default range every o_p is a
+multiple of 4, so every pass reads 6,920 words and six passes take 41,520 read
+cycles. Ranges whose o_p is not a multiple of 4 can need one more word a pass.
 
 Each lane sees every word of the pass and accumulates
 
@@ -139,7 +140,9 @@ t = s_m and 0 elsewhere. Over the pass window this equals C(o_l) exactly.
 Fine timing
 -----------
 
-A timing offset of tau samples turns each product by 2 pi Dx tau / N, so the
+We call a timing offset tau samples positive when bin n arrives multiplied by
+exp(-j 2 pi (n - 16,384) tau / N). Such an offset turns each product by
++2 pi Dx tau / N, so the
 phase theta of C(o*) gives tau = theta N / (2 pi Dx). The phase is found by
 CORDIC vectoring on x = C_I(o*), y = C_Q(o*), with the angle z as a 16-bit
 binary angle (65,536 for a full turn), all arithmetic in two's complement wide
@@ -150,6 +153,10 @@ enough not to overflow (26 bits for x and y):
    z + A[i]; else x, y, z = x - (y >> i), y + (x >> i), z - A[i]. Shifts are
    arithmetic, and z wraps modulo 65,536.
 3. theta is z read as a signed 16-bit number.
+
+Note that C(o*) = 0 gives theta = 18,182, not 0, since every iteration then
+takes the y >= 0 branch. The error of this integer CORDIC against atan2 reaches
+about 3.7 LSB of the 16-bit angle; the model and the RTL agree bit for bit.
 
 The angle table is A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 3, 1, 1, 0 (round(atan(2^-i) 65,536 / 2 pi)). The fine timing, in quarter
@@ -172,9 +179,13 @@ A and an output Y, both 24-bit signed and cleared by reset:
   A' = sat24(A + (e >> KI))   if the channel's integral enable is set, else A' = A
   Y' = sat24(Y + (e >> KP) + A')
 
-with arithmetic shifts, and sat24() limiting to -2^23 to 2^23-1. Y of the
+with arithmetic shifts, and sat24() limiting to -2^23 to 2^23-1. Each sat24()
+is applied once, to the full-precision sum (Y + (e >> KP) + A' is formed
+without intermediate limiting). Y of the
 frequency channel is ``fe_freq_corr`` and Y of the timing channel is
-``fe_time_corr``, once they have crossed to clk_fe. The gains KP and KI (0 to
+``fe_time_corr``, once they have crossed to clk_fe. The front end is expected
+to remove round(Y_f / 256) carriers of frequency offset and Y_t / 4 samples of
+timing offset, so a positive o* or res_timing raises the correction. The gains KP and KI (0 to
 15) of each channel are in the GAINS register.
 
 Pipeline and latency
@@ -214,7 +225,7 @@ holds search_cycles x 6 / search_passes to 42,000 cycles, 7,000 a pass. Because
 the last stored word (word 7,167, bin 30,719 + Dx) is written about 1,000 beats
 before the end of the symbol, the search starts before the last carrier arrives
 when the FFT streams without gaps. At 32 lanes and the largest structure the
-passes take 41,526 cycles and the pipeline 11 more.
+passes take 41,520 cycles and the pipeline 11 more.
 
 Clocks, resets and modes
 ------------------------
