@@ -163,7 +163,7 @@ address  name           access  reset          fields
 
 RANGE resets to o_min = -96 (0xA0) and passes = 192 / LANES. A RANGE write is
 taken only if 1 <= passes, o_min >= -96 and o_min + passes LANES <= 96. A
-TABLE write is taken only if 3 <= Dx <= 32, NoC is odd and NoC <= 28,479; a
+TABLE write is taken only if 3 <= Dx <= 32, NoC is odd and NoC <= 27,649; a
 value of all zeros is also taken and marks the table unused. Reset defaults of
 GAINS: S = 12, KP_f = 1, KI_f = 4, KP_t = 1, KI_t = 4, both integral enables
 clear.

@@ -56,13 +56,14 @@ Preamble structures
 
 A structure is described by three numbers that the configuration gives for each
 of the two sign tables: its pilot spacing Dx (3 to 32), its number of active
-carriers NoC (odd, 3 to 28,479) and its differential pilot signs. Active carrier
+carriers NoC (odd, 3 to 27,649, the largest 32K preamble of A/322, Physical
+Layer Protocol) and its differential pilot signs. Active carrier
 a (0 to NoC-1) is bin n = a - (NoC-1)/2 + 16,384, so the centre active carrier
 is the DC bin.
 
 Pilots stand at a = m Dx for m = 0 to P, where P = floor((NoC-1)/Dx). The
 differential pair m joins pilot m and pilot m+1, so there are P pairs
-(m = 0 to P-1). Within the limits above P is at most 9,492. The sign c[m] of pair m is +1 or -1.
+(m = 0 to P-1). Within the limits above P is at most 9,216. The sign c[m] of pair m is +1 or -1.
 Table word m/32, bit m mod 32, holds c[m]: 0 stands for +1, 1 for -1. Bits
 beyond pair P-1 are not used.
 
@@ -105,7 +106,7 @@ offset o (carriers, positive towards higher frequency) the correlation is
   C(o) = sum over m = 0 to P-1 of c[m] d[s_m + o]
 
 accumulated in 24 bits for each of I and Q; with |q| at most 127 and P at most
-9,492 it cannot overflow. Its magnitude is the L1 norm
+9,216 it cannot overflow. Its magnitude is the L1 norm
 
   M(o) = |C_I(o)| + |C_Q(o)|
 
@@ -129,6 +130,8 @@ the last read of the one before. At 32 lanes and the largest structure
 (NoC = 27,649, Dx = 3, P = 9,216) with the default range every o_p is a
 multiple of 4, so every pass reads 6,920 words and six passes take 41,520 read
 cycles. Ranges whose o_p is not a multiple of 4 can need one more word a pass.
+A structure with P = 0 (NoC - 1 < Dx) has an empty window; its passes read the
+first word alone, every C is 0, o* is o_min and the frame locks only if T is 0.
 
 Each lane sees every word of the pass and accumulates
 
@@ -136,6 +139,18 @@ Each lane sees every word of the pass and accumulates
 
 for each word w, where o_l = o_p + l and e[t] is the expanded pattern: c[m] at
 t = s_m and 0 elsewhere. Over the pass window this equals C(o_l) exactly.
+
+The pattern chain holds e at carrier resolution and moves four positions a
+cycle, so lane l taps positions l to l+3 and the generator writes the four new
+positions at the head. The last word of every window lies LANES-1 carriers
+beyond the last pilot of lane 0, so at a pass boundary the chain behind its
+head holds only zeros, and the new pass needs no idle cycle and no clear.
+
+The accumulators restart with the first word of the next pass, so each lane
+copies its sums into its magnitude stage at R+7. The group, strip and
+best-over-passes stages carry the I and Q sums of their winner beside the
+magnitude and the offset, and the phase estimator takes C(o*) from the last
+stage at ``res_offset_valid``.
 
 Fine timing
 -----------

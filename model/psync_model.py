@@ -238,7 +238,7 @@ class FrameResult:
 
 def run_frame(i_part, q_part, structure, settings, loop=None, revision="a0"):
     """Search one symbol given as bins; revision "b0" adds the two metal fixes."""
-    assert 3 <= structure.dx <= 32 and structure.noc % 2 == 1 and structure.noc <= 28479
+    assert 3 <= structure.dx <= 32 and structure.noc % 2 == 1 and structure.noc <= 27649
     assert settings.o_min >= -96 and settings.span >= 1 and settings.o_min + settings.span <= 96
     assert 0 <= settings.shift <= 15 and 0 <= settings.timing_gain < 4096
     loop = loop or LoopState()
