@@ -1,0 +1,50 @@
+# Equivalence of netlists with the RTL, by eqcheck (include after synth.mk)
+
+saved_goal := $(.DEFAULT_GOAL)
+
+EQ_DIR ?= build/psync/eqcheck
+EQ_THREADS ?= 4
+EQ_WALL ?= 3600
+EQ_NETLIST ?= build/psync/placed.v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_LIBS := $(EQ_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(EQ_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(EQ_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+EQ_LIBERTY := $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBS),'$(lib)'))
+
+.PHONY: eqcheck-synth eqcheck-scan
+
+# eqcheck refuses inputs in its working folder and paths through links, so each
+# job gets a fresh folder with copies of its inputs one level below.
+define eqcheck_reference
+	rm -rf $(EQ_DIR)/$(1)
+	mkdir -p $(EQ_DIR)/$(1)/in
+	gatesyn ref --top psync $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) $(2) \
+		-o $(EQ_DIR)/$(1)/in/ref.v --findings $(EQ_DIR)/$(1)/in/findings.txt $(RTL_FILES) \
+		> $(EQ_DIR)/$(1)/ref.log 2>&1 || { cat $(EQ_DIR)/$(1)/ref.log; exit 1; }
+	cp -r $(EQ_STAGES) $(EQ_DIR)/$(1)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL)|" \
+		tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1)/job.yaml
+endef
+
+# Only exit 0 passes; 2 (no answer) fails like a difference.
+define eqcheck_run
+	cd $(EQ_DIR)/$(1) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -h "Verdict" run.log || tail -20 run.log; \
+		echo "eqcheck $(1): exit $$status"; exit $$status; }
+endef
+
+eqcheck-synth: $(SYNTH_DIR)/psync.v
+	$(call eqcheck_reference,synth)
+	cp $(SYNTH_DIR)/psync.v $(EQ_DIR)/synth/in/psync.v
+	$(call eqcheck_run,synth)
+
+# The scan outputs are taken off both designs, and scan_en is held low.
+eqcheck-scan: $(EQ_NETLIST)
+	$(call eqcheck_reference,scan,--remove-port scan_out)
+	tools/eqcheck/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/scan/in/psync.v psync scan_out
+	$(call eqcheck_run,scan)
+
+.DEFAULT_GOAL := $(saved_goal)

@@ -1,0 +1,32 @@
+# Synthesis with gatesyn
+
+# An include leaves the default goal to the Makefile.
+saved_goal := $(.DEFAULT_GOAL)
+
+SYNTH_DIR ?= build/psync/synth
+SYNTH_THREADS ?= 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: synth synth-sizes
+
+synth: $(SYNTH_DIR)/psync.v
+
+# Without LANES the parameter of the RTL stands.
+$(SYNTH_DIR)/psync.v: design.json $(RTL_FILES) constraints/psync.sdc tools/synth.tcl
+	test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(or $(LANES),default) $(SYNTH_THREADS) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/units.txt
+
+# cell counts at each lane count the specification allows
+synth-sizes:
+	for lanes in 24 32 48; do \
+		$(MAKE) --no-print-directory LANES=$$lanes SYNTH_DIR=build/psync/synth_lanes$$lanes \
+			build/psync/synth_lanes$$lanes/psync.v || exit 1; \
+	done
+	grep -H total build/psync/synth_lanes*/units.txt
+
+.DEFAULT_GOAL := $(saved_goal)
