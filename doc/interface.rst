@@ -64,6 +64,7 @@ event                                   outcome
 ``fft_sos`` at any other time           dropped
 beats after the last stored word        taken and dropped (the search may already run)
 ``fft_sos`` within 4 cycles of arming   may be dropped; the FFT sends the symbol later
+``fft_sos`` after the last stored word  dropped; the search of the complete symbol goes on
 ======================================  =====================================================
 
 Bootstrap and frames
@@ -78,15 +79,19 @@ are copied from the registers in the cycle it is armed (see Frame settings).
 event                                  outcome
 =====================================  ==================================================================
 ``bs_valid`` while idle                armed with the matching table, or skipped (reason 1) if none matches
-``bs_valid`` while armed               armed again: the newer code and settings replace the older
+``bs_valid`` while armed               armed again: the newer code and settings replace the older,
+                                       or skipped (reason 1) if the newer code matches no table
 ``bs_valid`` in capture or later       ignored; STATUS.bs_ignored is set
 ``bs_valid`` with search disabled      ignored; STATUS.bs_ignored is set
 last stored word written               search starts, or the frame is skipped (reason 2)
 =====================================  ==================================================================
 
 A frame is skipped with reason 2 when, at the moment its search would start,
-its table is not loaded, or a load into it has started since the frame was
-armed. A skipped frame gives no ``res_offset_valid``, clears ``res_lock``,
+its table is not loaded, a load packet into it is open (from its header on),
+or a load into it has written a word since the frame was armed. A load that
+started and finished before the frame was armed does not skip it.
+CONTROL.search_enable is read only when ``bs_valid`` arrives, so clearing it
+does not stop a frame that is already armed. A skipped frame gives no ``res_offset_valid``, clears ``res_lock``,
 records the reason in STATUS and leaves the loop filter alone. The frame ends
 after the loop step (one cycle after ``res_timing_valid``), or at the skip, and
 the block is then idle.
@@ -124,8 +129,9 @@ STATUS.cfg_error. After a core reset the decoder expects a header, so the rest
 of a packet that the reset broke is discarded.
 
 ``cfg_in_ready`` is low in reset, while a read reply is waiting on
-``cfg_out`` and a further read header arrives, and while a table word waits
-for its table to stop being busy. A table is busy only while the passes of a
+``cfg_out``, and while a table word waits for its table to stop being busy.
+It depends on the block's registers only, never on the word offered, so a
+header behind a waiting table word waits too. A table is busy only while the passes of a
 search read it, so a load waits at most one search (about 42,000 cycles).
 
 Each read gives exactly one reply word, in the order of the read headers.
@@ -163,7 +169,7 @@ address  name           access  reset          fields
 
 RANGE resets to o_min = -96 (0xA0) and passes = 192 / LANES. A RANGE write is
 taken only if 1 <= passes, o_min >= -96 and o_min + passes LANES <= 96. A
-TABLE write is taken only if 3 <= Dx <= 32, NoC is odd and NoC <= 27,649; a
+TABLE write is taken only if 3 <= Dx <= 32, NoC is odd and 3 <= NoC <= 27,649; a
 value of all zeros is also taken and marks the table unused. Reset defaults of
 GAINS: S = 12, KP_f = 1, KI_f = 4, KP_t = 1, KI_t = 4, both integral enables
 clear.
@@ -192,14 +198,17 @@ Frame settings
 When a frame is armed, the block copies RANGE, THRESHOLD, GAINS and the
 matching table's TABLEn and TGAINn into frame registers, and uses only these
 until the frame ends. Writes during a frame take effect from the next frame.
-CONTROL.loop_enable is read at the loop step.
+CONTROL.loop_enable is read in the cycle of ``res_timing_valid``, one cycle
+before the loop step.
 
 Table loads
 -----------
 
 A load packet writes words 0 to 511 of its table in order. Its first payload
 word clears the table's loaded bit and marks the table changed for a frame
-that is armed; the last word sets the loaded bit. Table words are written into
+that is armed; the last word sets the loaded bit. A load packet broken before
+its first payload word leaves the loaded bit as it was. Reserved bits of
+headers and register values are ignored. Table words are written into
 the macro one per accepted word.
 
 Ordering where requests meet
@@ -244,7 +253,7 @@ reset                   clears                                                  
                         registers to their defaults, loaded bits, loop state, results, the          (25 ns)
                         request. The SRAM contents stay. clk_fe keeps its outputs.
 ``rst_fe_n`` alone      the clk_fe registers: ``fe_*`` outputs to 0 and the acknowledge. The core   3 clk_fe cycles
-                        keeps its state; a transfer in flight completes after the release.         (54.3 ns)
+                        keeps its state; a transfer in flight completes after the release.          (54.3 ns)
 both                    both of the above                                                           both lengths
 ======================  ==========================================================================  ==================
 

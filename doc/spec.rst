@@ -105,10 +105,10 @@ offset o (carriers, positive towards higher frequency) the correlation is
 
   C(o) = sum over m = 0 to P-1 of c[m] d[s_m + o]
 
-accumulated in 24 bits for each of I and Q; with |q| at most 127 and P at most
+accumulated in 24 bits for each of I and Q; with every q within ±127 and P at most
 9,216 it cannot overflow. Its magnitude is the L1 norm
 
-  M(o) = |C_I(o)| + |C_Q(o)|
+  M(o) = abs(C_I(o)) + abs(C_Q(o))
 
 in 25 bits. The search covers o = o_min + p LANES + l, for pass p = 0 to
 passes-1 and lane l = 0 to LANES-1. The default range is o_min = -96 with
@@ -278,12 +278,12 @@ of each group of four lanes, the loop filter state and the table load path.
 Memories
 --------
 
-======================  ==============================  =====  ===================  ==========================
-instance                macro                           count  size (um)            use
-======================  ==============================  =====  ===================  ==========================
-``u_bank[0..13]``       RM_IHPSG13_1P_512x64_c2_bm_bist 14     784.48 x 191.34      product store
-``u_table[0..1]``       RM_IHPSG13_1P_512x32_c2_bm_bist 2      416.64 x 191.34      sign tables
-======================  ==============================  =====  ===================  ==========================
+=============================================  ===============================  =====  ===============  ==============
+instance                                       macro                            count  size (um)        use
+=============================================  ===============================  =====  ===============  ==============
+``gen_bank[0..13].u_bank.u_sram.u_macro``      RM_IHPSG13_1P_512x64_c2_bm_bist  14     784.48 x 191.34  product store
+``u_pattern.gen_table[0..1].u_table.u_macro``  RM_IHPSG13_1P_512x32_c2_bm_bist  2      416.64 x 191.34  sign tables
+=============================================  ===============================  =====  ===============  ==============
 
 Every macro sits behind a wrapper (``psync_sram_512x64``,
 ``psync_sram_512x32``). A_DLY is tied to 1, A_BM to all ones, A_BIST_EN and
