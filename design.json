@@ -23,17 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_fe", "period_ns": 18.084, "target_ns": 18.084}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 18.084,
+      "target_ns": 18.084
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fe_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "psync_tb",
+    "files": [
+      "tb/psync_tb_pkg.sv",
+      "tb/psync_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=structure_b",
+      "+test=mixed",
+      "+test=config",
+      "+test=frames",
+      "+test=resets",
+      "+test=reset_transfer"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/psync_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": null,
-  "goal": {"figure": "search_cycles_six_passes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/psync.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_cycles_six_passes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
