@@ -1,0 +1,222 @@
+# Placement: global placement, spares, scan chains, repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
+
+# Buffers a net in place-ordered groups of at most limit loads, level by level, until the
+# driver sees no more than limit. The buffers are dont_touch, since timing repair would
+# otherwise strip the tree and string its loads on chains again.
+proc buffer_tree {root master_name limit prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set level 0
+  set total 0
+  set buffers {}
+  while 1 {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$root getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] ""]
+    if {[llength $loads] <= $limit} break
+    set count 0
+    foreach group [group_by_place $loads $limit] {
+      set name "${prefix}_${level}_$count"
+      set buffer [odb::dbInst_create [block] $master $name]
+      set net [odb::dbNet_create [block] $name]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [iterm_place $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer
+      incr count
+    }
+    incr total $count
+    incr level
+  }
+  foreach buffer $buffers { $buffer setDoNotTouch 1 }
+  puts "place: [$root getName] buffered by $total cells in $level levels"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc iterm_place {iterm} { centre [$iterm getInst] }
+
+# Halves the longer side until every group has at most limit members.
+proc group_by_place {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set points [lmap iterm $iterms { concat [iterm_place $iterm] [list $iterm] }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set half [expr {(($groups + 1) / 2) * $limit}]
+  if {$half >= [llength $sorted]} { set half [expr {[llength $sorted] / 2}] }
+  concat [group_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+         [group_by_place [lrange $sorted $half end] $limit]
+}
+
+# New cells join no group, and the legalizer would move them out of every region: a cell
+# that stands in a region joins that region's group before each legalization.
+proc adopt_into_regions {} {
+  set boxes {}
+  foreach region [[block] getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set adopted 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [centre $inst] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "place: $adopted new cells joined the regions they stand in"
+}
+
+# Takes out the buffers and inverter pairs that placement strung behind the synchronized
+# resets, and returns the nets that the synchronizers drive.
+proc reset_roots {} {
+  set roots {}
+  set buffers {}
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      dict set buffers [$driver getName] $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" || $driver eq ""} continue
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    dict set roots [$net getName] $net
+  }
+  dict for {name buffer} $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $input }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts "place: [dict size $buffers] buffers taken off [dict size $roots] reset nets"
+  dict values $roots
+}
+
+open_stage floorplan
+load_timing
+set_routing_layers -signal $signal_layers
+
+# bottom of the macro field, the top of the south band
+set macro_bottom 1e9
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [microns [[$inst getBBox] yMin]])}]
+  }
+}
+
+# first global placement
+global_placement -timing_driven -density $place_density
+write_db $build/place_global.odb
+
+# Spares and chains go in by the places of the first placement.
+insert_spares
+stitch_scan_chains
+
+# Trees for the scan enable and the synchronized resets, which reach every flop.
+buffer_tree [port_net scan_en] $scan_enable_buffer $fanout_limit scan_enable
+foreach root [reset_roots] {
+  buffer_tree $root $reset_buffer $fanout_limit reset_[regsub -all {[^A-Za-z0-9]} [$root getName] {}]
+}
+global_connect
+
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max
+report_tns
+
+# Setup repair here already, so that the slack read at placement is the layout's and not
+# that of the weak buffers that placement strung on long nets.
+repair_timing -setup -skip_buffer_removal
+report_worst_slack -max
+adopt_into_regions
+detailed_placement
+global_connect
+
+# checks
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_constrained $build/reports/place_unconstrained.rpt
+
+# timing in func, both corners; setup binds at the slow one
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+  -format full_clock > $build/reports/place_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $build/reports/place_setup_ends.rpt
+
+# Estimated hold at every SRAM input, before the clock tree and hold repair.
+proc report_macro_hold {file} {
+  set out [open $file w]
+  puts $out [format "%-45s %-6s %-5s %9s %9s %6s" instance pins corner worst mean failing]
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getMTerm] getName]
+      if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $name -> group]} continue
+      dict lappend groups [expr {$group in {ADDR DIN} ? $group : "CTRL"}] $name
+    }
+    dict for {group pins} $groups {
+      foreach corner {slow fast} {
+        set slacks {}
+        foreach pin $pins {
+          set path [lindex [find_timing_paths -path_delay min -to [get_pins "[$inst getName]/$pin"] -scenes $corner] 0]
+          if {$path ne ""} { lappend slacks [$path slack] }
+        }
+        if {![llength $slacks]} continue
+        set worst [tcl::mathfunc::min {*}$slacks]
+        set mean [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]
+        set failing 0
+        foreach slack $slacks { if {$slack < 0} { incr failing } }
+        puts $out [format "%-45s %-6s %-5s %9.3f %9.3f %6d" [$inst getName] $group $corner \
+          [sta::time_sta_ui $worst] [sta::time_sta_ui $mean] $failing]
+      }
+    }
+  }
+  close $out
+}
+report_macro_hold $build/reports/place_macro_hold.rpt
+
+write_stage place
+write_verilog $build/place.v

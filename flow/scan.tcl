@@ -1,0 +1,235 @@
+# Scan: flop swap and chain stitching by place
+
+set scan_master_name sg13g2_sdfrbpq_1
+set scan_swaps {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set register_pattern {^sg13g2_(s?df|dl)}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc is_scan_flop {inst} {
+  expr {[[$inst getMaster] getName] eq $::scan_master_name}
+}
+
+# Every register becomes a scan flop with the same name, nets and enable on scan_en.
+proc swap_scan_flops {} {
+  global scan_master_name scan_swaps register_pattern
+  set scan_master [[ord::get_db] findMaster $scan_master_name]
+  set scan_enable [port_net scan_en]
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $scan_master_name} {
+      [$inst findITerm SCE] connect $scan_enable
+      continue
+    }
+    if {![regexp $register_pattern $master]} continue
+    if {$master ni $scan_swaps} { error "scan: register [$inst getName] is a $master, which has no scan twin here" }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D RESET_B Q} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create [block] $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+    }
+    [$flop findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped registers swapped to $scan_master_name"
+}
+
+# Registers whose clock pin the port reaches through buffers, inverters and clock gates.
+proc clock_domain {port} {
+  set found {}
+  set nets [list [port_net $port]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found $inst }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# First stages of synchronizers: named first in psync_sync2 and psync_reset_sync, or fed
+# straight from a tie cell, a port or a register of the other clock.
+proc synchronizer_first_stages {core fe} {
+  set domain {}
+  foreach inst $core { dict set domain [$inst getName] core }
+  foreach inst $fe { dict set domain [$inst getName] fe }
+  set found {}
+  foreach inst [concat $core $fe] {
+    set name [$inst getName]
+    set first [regexp {[./]first(\$|_reg|$)} $name]
+    set net [[$inst findITerm D] getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} { set first 1 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match *tie* [[$driver getMaster] getName]]} { set first 1 }
+        set driver_name [$driver getName]
+        if {[dict exists $domain $driver_name] && [dict get $domain $driver_name] ne [dict get $domain $name]} {
+          set first 1
+        }
+      }
+    }
+    if {$first} { dict set found $name 1 }
+  }
+  return $found
+}
+
+# Splits registers sorted by y into equal runs, one horizontal band a chain.
+proc bands {insts count} {
+  set keyed [lmap inst $insts { list [lindex [$inst getLocation] 1] $inst }]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set total [llength $sorted]
+  set runs {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    lappend runs [lrange $sorted $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $runs
+}
+
+# The scan ports are on the east edge, so a chain runs west through the lower half of its
+# band and back east through the upper half, and both of its ends lie near the ports.
+proc round_trip {insts} {
+  set keyed [lmap inst $insts { concat [$inst getLocation] [list $inst] }]
+  set by_y [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $by_y] / 2}]
+  set out [lsort -integer -decreasing -index 0 [lrange $by_y 0 [expr {$half - 1}]]]
+  set back [lsort -integer -index 0 [lrange $by_y $half end]]
+  lmap item [concat $out $back] { lindex $item 2 }
+}
+
+# A chain never ends on a synchronizer's first stage: the last flop that is none moves to
+# the tail.
+proc safe_tail {chain first_stages} {
+  set last [expr {[llength $chain] - 1}]
+  for {set position $last} {$position > 0} {incr position -1} {
+    if {![dict exists $first_stages [[lindex $chain $position] getName]]} break
+  }
+  if {$position == 0 && [dict exists $first_stages [[lindex $chain 0] getName]]} {
+    error "scan: a chain of synchronizer first stages only"
+  }
+  set tail [lindex $chain $position]
+  set chain [lreplace $chain $position $position]
+  lappend chain $tail
+}
+
+# Removes a net that nothing reads any more, and the constant logic behind it: tie cells,
+# buffers and inverters that drive nothing else.
+proc remove_dead_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+  }
+  if {[llength [$net getBTerms]]} return
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} continue
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}
+    }]
+    odb::dbInst_destroy $inst
+    foreach input $inputs { if {$input ne ""} { remove_dead_net $input } }
+  }
+}
+
+# The netlist ties scan_out low: the port now takes the chain's last flop through a buffer.
+proc connect_scan_out {port data flop} {
+  global scan_out_buffer
+  set bterm [[block] findBTerm $port]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} { remove_dead_net $old }
+  set net [odb::dbNet_create [block] $port]
+  $bterm connect $net
+  set name "scan_out_buffer_[regsub -all {[^0-9]} $port {}]"
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] $name]
+  [$buffer findITerm A] connect $data
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# A scan port moves along the east edge to the height of the flop at its chain's end.
+proc place_scan_port {port flop} {
+  global pin_layer_horizontal
+  set die [[block] getDieArea]
+  set y [microns [lindex [$flop getLocation] 1]]
+  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [microns [$die xMax]] $y] -force_to_die_boundary
+}
+
+proc stitch_scan_chains {} {
+  global core_chains core_clock_port fe_clock_port
+  set core [clock_domain $core_clock_port]
+  set fe [clock_domain $fe_clock_port]
+  set all [lsearch -all -inline -not -exact [lmap inst [[block] getInsts] {
+    expr {[is_scan_flop $inst] ? $inst : ""}
+  }] ""]
+  if {[llength $core] + [llength $fe] != [llength $all]} {
+    error "scan: [llength $all] flops, of which [llength $core] on $core_clock_port and [llength $fe] on $fe_clock_port"
+  }
+  set first_stages [synchronizer_first_stages $core $fe]
+
+  set chains {}
+  foreach run [bands $core $core_chains] { lappend chains [round_trip $run] }
+  lappend chains [round_trip $fe]
+
+  set report [open $::build/reports/scan_chains.rpt w]
+  set index 0
+  foreach chain $chains {
+    set chain [safe_tail $chain $first_stages]
+    set previous [port_net "scan_in\[$index\]"]
+    foreach flop $chain {
+      set scan_data [$flop findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [pin_net $flop Q]
+    }
+    connect_scan_out "scan_out\[$index\]" $previous [lindex $chain end]
+    place_scan_port "scan_in\[$index\]" [lindex $chain 0]
+    place_scan_port "scan_out\[$index\]" [lindex $chain end]
+    set domain [expr {$index < $core_chains ? $core_clock_port : $fe_clock_port}]
+    puts $report [format "chain %2d  %-9s %5d flops  head %s  tail %s" $index $domain [llength $chain] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+  }
+  close $report
+  puts "scan: $index chains stitched, [llength $core] core and [llength $fe] $fe_clock_port flops"
+}

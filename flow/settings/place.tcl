@@ -1,0 +1,22 @@
+# Placement settings
+
+set place_density 0.60
+
+# scan
+set core_chains 15
+set core_clock_port clk_core
+set fe_clock_port clk_fe
+set scan_enable_buffer sg13g2_buf_4
+set scan_out_buffer sg13g2_buf_2
+set reset_buffer sg13g2_buf_4
+set fanout_limit 8
+
+# spare clusters: a grid over every row area, full clusters where edits are likeliest
+set spare_small {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1}
+set spare_full {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1
+                sg13g2_and2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1}
+set spare_pitch 120.0
+set spare_lane_every 4
+set spare_reach 70.0
+set spare_anchors {u_store?bus_data* u_store?bus_write* u_loop?*}
+set spare_anchor_margin 40.0

@@ -1,0 +1,95 @@
+# Libraries, design and constraints of every stage
+
+set design psync
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir [file dirname [file normalize [info script]]]
+
+set thread_count 8
+set_thread_count $thread_count
+
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
+# corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+  read_liberty -corner slow $sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Every register is sg13g2_sdfrbpq_1, so the other flops stay out of repair.
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_dll* sg13g2_dlh*
+}
+
+proc open_netlist {netlist} {
+  global platform sram macro_masters design
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $macro_masters { read_lef $sram/lef/$master.lef }
+  read_verilog $netlist
+  link_design $design
+}
+
+proc open_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+}
+
+# A get_* query in the SDC that finds nothing stops the run. The SDC runs at global scope
+# and sets variables of its own (core, fe, core_chains), so the flow's are put back after it.
+proc read_constraints {sdc} {
+  set saved {}
+  foreach name [info globals] {
+    if {![array exists ::$name] && [info exists ::$name]} { dict set saved $name [set ::$name] }
+  }
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::sta::$query ::sta::${query}_unchecked
+    set body [string map [list QUERY ::sta::${query}_unchecked NAME $query] {
+      set found [QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraints: NAME $args matches nothing"
+      }
+      return $found
+    }]
+    proc ::sta::$query {args} $body
+    if {[llength [info commands ::$query]]} { rename ::$query "" }
+    proc ::$query {args} $body
+  }
+  set failed [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::sta::$query ""
+    rename ::$query ""
+    rename ::sta::${query}_unchecked ::sta::$query
+    namespace eval :: [list namespace import ::sta::$query]
+  }
+  dict for {name value} $saved { set ::$name $value }
+  if {$failed} { error $message }
+}
+
+proc load_timing {} {
+  global platform dont_use_cells
+  read_constraints $::env(SDC)
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc check_constrained {report} {
+  check_setup -unconstrained_endpoints -verbose > $report
+  if {[file size $report]} { error "unconstrained endpoints, see $report" }
+}
+
+proc write_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+proc block {} { ord::get_db_block }
+proc microns {value} { expr {$value / double([[block] getDbUnitsPerMicron])} }
+proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }

@@ -1,0 +1,365 @@
+# Floorplan and scan rules on a placed DEF; any failed rule or error ends with exit 1
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set build $::env(BUILD)
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place.def"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+source $root/flow/settings/floorplan.tcl
+source $root/flow/settings/place.tcl
+
+set failures 0
+proc verdict {rule ok detail} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $rule $detail]
+  if {!$ok} { incr failures }
+}
+
+if {[catch {
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master [list $bank_master $table_master] { read_lef $sram/lef/$master.lef }
+read_def $def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+
+# outline and utilization
+set ratio [expr {$die_w / $die_h}]
+verdict outline [expr {abs($ratio - 4.0) <= 0.2}] [format "die %.2f x %.2f um, aspect %.2f, wanted 4:1" $die_w $die_h $ratio]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set needed [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
+set frozen [expr {[info exists outline_frozen] && $outline_frozen}]
+if {$frozen} {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= 1.0}] [format "%.1f%% of the core, target %.0f%%" $utilization $target_utilization]
+} else {
+  verdict utilization [expr {$utilization <= 100.0 * $place_density + 5.0}] [format \
+    "%.1f%% of the core (cells %.0f, macros %.0f um2); trial outline, %.0f%% needs a core of %.0f um2 (%.0f x %.0f um at 4:1)" \
+    $utilization $cell_area $macro_area $target_utilization $needed [expr {sqrt($needed * 4)}] [expr {sqrt($needed / 4)}]]
+}
+
+# macros by master and index
+proc macros {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return $found
+}
+set banks [macros $bank_master $bank_pattern]
+set tables [macros $table_master $table_pattern]
+verdict macro_count [expr {[dict size $banks] == 14 && [dict size $tables] == 2}] "[dict size $banks] banks, [dict size $tables] tables"
+
+# pairs: west R90 (W), east its mirror MXR90 (FW), pins facing a shared channel, bit i level
+set pairs {}
+for {set pair 0} {$pair < 7} {incr pair} {
+  lappend pairs [list [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] 64]
+}
+lappend pairs [list [dict get $tables 0] [dict get $tables 1] 32]
+set index 0
+foreach pair $pairs {
+  lassign $pair west east bits
+  set name "P$index"
+  if {$index == 7} { set name tables }
+  set ok [expr {[$west getOrient] eq $west_orientation && [$east getOrient] eq $east_orientation}]
+  verdict orientation $ok "$name: west [$west getOrient], east [$east getOrient]"
+  set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  verdict channel [expr {abs($channel - $pair_channel) <= 1.0}] [format "%s: %.2f um between the pin edges" $name $channel]
+  set worst 0.0
+  set facing 1
+  foreach bus {A_DIN A_DOUT} {
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      set west_pin [[$west findITerm "$bus\[$bit\]"] getBBox]
+      set east_pin [[$east findITerm "$bus\[$bit\]"] getBBox]
+      set step [um [expr {abs(([$west_pin yMin] + [$west_pin yMax]) - ([$east_pin yMin] + [$east_pin yMax])) / 2}]]
+      set worst [expr {max($worst, $step)}]
+      if {[$west_pin xMax] != [[$west getBBox] xMax] || [$east_pin xMin] != [[$east getBBox] xMin]} { set facing 0 }
+    }
+  }
+  verdict bit_heights [expr {$worst <= 0.01 && $facing}] [format "%s: bit i of both at one height within %.3f um, pins facing the channel: %s" $name $worst [expr {$facing ? "yes" : "no"}]]
+  incr index
+}
+
+# keep-outs between back-to-back pairs
+set ordered [lsort -integer -index 0 [lmap pair $pairs { list [[[lindex $pair 0] getBBox] xMin] $pair }]]
+set gaps {}
+for {set position 0} {$position < [llength $ordered] - 1} {incr position} {
+  set left [lindex [lindex $ordered $position] 1 1]
+  set right [lindex [lindex $ordered [expr {$position + 1}]] 1 0]
+  set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+  if {$gap < 2 * $pair_gap} { lappend gaps [list $left $right $gap] }
+}
+set gap_faults {}
+foreach gap $gaps {
+  lassign $gap left right width
+  set x0 [[$left getBBox] xMax]
+  set x1 [[$right getBBox] xMin]
+  set y0 [[$left getBBox] yMin]
+  set y1 [[$left getBBox] yMax]
+  if {abs($width - $pair_gap) > 1.0} { lappend gap_faults [format "gap of %.2f um" $width] }
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} { set covered 1 }
+  }
+  if {!$covered} { lappend gap_faults "no blockage over [um $x0] to [um $x1]" }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend gap_faults "row [$row getName] in the gap at [um $x0]"
+      break
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend gap_faults "[$inst getName] in the gap at [um $x0]"
+    }
+  }
+}
+verdict keepouts [expr {[llength $gaps] == 6 && ![llength $gap_faults]}] \
+  "[llength $gaps] back-to-back gaps under blockages[expr {[llength $gap_faults] ? ": [lrange $gap_faults 0 4]" : ""}]"
+
+# pins by edge, signal pins on Metal1 to Metal5, supplies on TopMetal1
+proc edge_of {box} {
+  set die [$::block getDieArea]
+  if {[$box yMin] == [$die yMin]} { return bottom }
+  if {[$box yMax] == [$die yMax]} { return top }
+  if {[$box xMin] == [$die xMin]} { return left }
+  if {[$box xMax] == [$die xMax]} { return right }
+  return inside
+}
+set signal_layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_faults {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply} {
+        if {$layer ne "TopMetal1"} { lappend pin_faults "$name on $layer" }
+        continue
+      }
+      incr checked
+      if {$layer ni $signal_layer_names} { lappend pin_faults "$name on $layer" }
+      set side ""
+      foreach {edge patterns} $pin_sides {
+        foreach pattern $patterns { if {$side eq "" && [string match $pattern $name]} { set side $edge } }
+      }
+      if {$side eq ""} { lappend pin_faults "$name has no side"; continue }
+      if {[edge_of $box] ne $side} { lappend pin_faults "$name on [edge_of $box], not $side" }
+      if {$name eq "clk_core" && abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $die_w / 2) > 5.0} {
+        lappend pin_faults "clk_core off the middle of the south edge"
+      }
+    }
+  }
+}
+verdict pins [expr {![llength $pin_faults]}] "$checked signal pins[expr {[llength $pin_faults] ? ": [lrange $pin_faults 0 5]" : " on their edges, Metal1 to Metal5"}]"
+
+# routing layers of the flow and of the supply wiring
+lassign [split $signal_layers -] low high
+set layer_ok [expr {[lsearch $signal_layer_names $low] >= 0 && [lsearch $signal_layer_names $high] >= 0}]
+set top_metal2 0
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
+    }
+  }
+}
+verdict routing_layers [expr {$layer_ok && !$top_metal2}] "signals on $signal_layers, $top_metal2 TopMetal2 supply shapes"
+
+# registers, clock domains, chains
+set scan_master sg13g2_sdfrbpq_1
+set other_registers {}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $scan_master} { lappend flops $inst } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} { lappend other_registers [$inst getName] }
+}
+verdict scan_flops [expr {![llength $other_registers]}] "[llength $flops] $scan_master, [llength $other_registers] other registers"
+
+proc is_passing {inst} { regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[$inst getMaster] getName] }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+# The port that a flop's clock comes from, through buffers, inverters and clock gates.
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_passing [$driver getInst]]} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set net [$input getNet]
+  }
+  return ""
+}
+set domain {}
+foreach flop $flops { dict set domain [$flop getName] [clock_source $flop] }
+
+# Scan inputs that a net reaches through buffers and inverters, and ports at its end.
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] } }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc is_first_stage {flop} {
+  global domain
+  set name [$flop getName]
+  if {[regexp {[./]first(\$|_reg|$)} $name]} { return 1 }
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  set driver [driver_of $net]
+  if {$driver eq ""} { return 0 }
+  set source [$driver getInst]
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} { return 1 }
+  set source_name [$source getName]
+  expr {[dict exists $domain $source_name] && [dict get $domain $source_name] ne [dict get $domain $name]}
+}
+
+set chain_count [expr {$core_chains + 1}]
+set lengths {}
+set chain_faults {}
+set stitched {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_in\[$chain\] unconnected"; lappend lengths 0; continue }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set wanted [expr {$chain < $core_chains ? $core_clock_port : $fe_clock_port}]
+  while 1 {
+    set next [scan_successors $net]
+    set flops_next [lsearch -all -inline -index 0 $next flop]
+    set ports_next [lsearch -all -inline -glob -index 1 [lsearch -all -inline -index 0 $next port] scan_out*]
+    if {[llength $flops_next] == 1} {
+      set flop [lindex $flops_next 0 1]
+      if {[dict exists $stitched [$flop getName]]} { lappend chain_faults "chain $chain loops at [$flop getName]"; break }
+      dict set stitched [$flop getName] $chain
+      if {[dict get $domain [$flop getName]] ne $wanted} { lappend chain_faults "chain $chain holds [$flop getName] of [dict get $domain [$flop getName]]" }
+      incr length
+      set last $flop
+      set net [[$flop findITerm Q] getNet]
+      if {$net eq "NULL"} { lappend chain_faults "chain $chain ends on an open Q"; break }
+      continue
+    }
+    if {[llength $flops_next] > 1} { lappend chain_faults "chain $chain forks after $length flops"; break }
+    if {$ports_next ne [list [list port "scan_out\[$chain\]"]]} { lappend chain_faults "chain $chain ends on [list $ports_next]"; break }
+    break
+  }
+  if {$last ne "" && [is_first_stage $last]} { lappend chain_faults "chain $chain ends on the synchronizer first stage [$last getName]" }
+  lappend lengths $length
+}
+set unstitched [expr {[llength $flops] - [dict size $stitched]}]
+set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+verdict chains [expr {![llength $chain_faults] && !$unstitched}] \
+  "$chain_count chains, lengths $lengths, $unstitched flops outside[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 4]" : ""}]"
+verdict chain_balance [expr {$spread <= 1}] "core chains differ by $spread flops"
+set fe_flops [llength [lsearch -all [dict values $domain] $fe_clock_port]]
+verdict chain_15 [expr {[lindex $lengths end] == $fe_flops && $fe_flops > 0}] "chain $core_chains holds [lindex $lengths end] of the $fe_flops $fe_clock_port flops"
+
+# scan enable tree: no net of it drives more than the fanout limit
+set worst_fanout 0
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_buffers 0
+while {[llength $tree_nets]} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      lappend tree_nets [$output getNet]
+    }
+  }
+  set worst_fanout [expr {max($worst_fanout, $loads)}]
+}
+verdict scan_enable_tree [expr {$worst_fanout <= $fanout_limit && $tree_buffers > 0}] "$tree_buffers buffers, largest fanout $worst_fanout"
+
+# spare clusters: cell centres within 75 um of a spare cell, share of the cell area
+set spares {}
+set spare_area 0.0
+set bin [expr {75 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend spares [expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set farthest 0.0
+set far_cell ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 1e12
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]
+      if {![dict exists $spares $key]} continue
+      foreach point [dict get $spares $key] {
+        set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+      }
+    }
+  }
+  if {$nearest > $farthest} { set farthest $nearest; set far_cell [$inst getName] }
+}
+set farthest [um $farthest]
+set clusters [llength [lsort -unique [lmap inst [$block getInsts] {
+  expr {[regexp {^spare_([0-9]+)_} [$inst getName] -> number] ? $number : ""}
+}]]]
+verdict spares [expr {$farthest <= 75.0}] [format "%d clusters, %.2f%% of the cell area, farthest cell %.1f um from a spare (%s)" \
+  [expr {$clusters - 1}] [expr {100.0 * $spare_area / $cell_area}] $farthest $far_cell]
+} message]} {
+  puts "FAIL check_floorplan: $message"
+  incr failures
+}
+
+puts [expr {$failures ? "check_floorplan: $failures rule(s) failed on $def" : "check_floorplan: all rules pass on $def"}]
+exit [expr {$failures ? 1 : 0}]
