@@ -1,7 +1,7 @@
 // PSYNC preamble pilot synchronizer, top level
 
 module psync #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
