@@ -194,7 +194,7 @@ set other_registers {}
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $scan_master} { lappend flops $inst } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} { lappend other_registers [$inst getName] }
+  if {$master eq $scan_master} { lappend flops $inst } elseif {[regexp {^sg13g2_(s?df|dl[lh])} $master]} { lappend other_registers [$inst getName] }
 }
 verdict scan_flops [expr {![llength $other_registers]}] "[llength $flops] $scan_master, [llength $other_registers] other registers"
 

@@ -205,6 +205,7 @@
     int ticket [8];
     logic [31:0] expect_value [8];
     logic [7:0]  expect_addr [8];
+    bit          write_behind_reply;
     cycle_limit = 60000;
 
     // reset values
@@ -328,21 +329,25 @@
     status_quiet("STATUS after clearing bs_ignored");
     reg_write(REG_CONTROL, 32'h3);
 
-    // held reply, then a write and a second read
+    // held reply: every word waits behind it, then a second read
     out_ready_mode = 2;
     core_cycles(2);
     read_issue(REG_THRESHOLD, shadow_threshold, 32'hFFFF_FFFF, "THRESHOLD held", ticket[0]);
     core_cycles(20);
     check(replies_done < ticket[0], "reply taken while cfg_out_ready was low");
-    reg_write(REG_TGAIN0, 32'h0000_0123);
+    write_behind_reply = 1'b0;
     fork
-      read_issue(REG_TGAIN0, 32'h123, 32'hFFFF_FFFF, "TGAIN0 after a held reply", ticket[1]);
+      begin
+        reg_write(REG_TGAIN0, 32'h0000_0123);
+        write_behind_reply = 1'b1;
+      end
       begin
         core_cycles(30);
-        check(reply_queue.size() == 1, "second read header taken while a reply was waiting");
+        check(!write_behind_reply, "write taken while a reply was waiting");
         out_ready_mode = 0;
       end
     join
+    read_issue(REG_TGAIN0, 32'h123, 32'hFFFF_FFFF, "TGAIN0 after a held reply", ticket[1]);
     read_wait(ticket[1], value);
 
     // reads in order under random backpressure
