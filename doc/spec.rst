@@ -408,11 +408,18 @@ about 4,880 x 1,220 um.
   north: fft_*, bs_* above the spine
   +------+-------------- north street: write data, address --------------+------+
   | west | P0 | P1 | P2 | P3 |  spine: fft_rx,  | P4 | P5 | P6 | tables  | east |
-  | loop | pair columns of   |  diff, store     | banks 8..13  | pattern | cfg  |
-  | cdc  | banks 0..7        |                  |              |         | scan |
+  | cdc  | pair columns of   |  diff, store     | banks 8..13  | pattern | cfg  |
+  |      | banks 0..7        |                  |              |         | loop |
   +------+------------------------------ south band ---------------------+------+
   | lanes LANES-1 ... 0 (west to east), rdmux chain, bcast tree, peak, phase    |
   +------------------------------ south: res_*, clk_core ------------------------+
+
+The loop filter stands east beside the register file rather than west beside
+the handshake. Its frame gains come from the register file and its outputs are
+read back through it within one cycle, and a west loop cost 5 to 7 ns of wire
+in the first placement. The correction words then cross the strip once, from the
+loop's output registers to the handshake's holding register in the west, a
+register-to-register path with the whole cycle for the wire.
 
 Each pair column holds two banks, the west one rotated R90 and the east one its
 mirror image, so both pin edges face a shared vertical channel of about 70 um
