@@ -244,16 +244,16 @@ def build():
             write_store("store_a_0.hex", result, "store image, case a_0")
 
     # structure B, saturating products, and a narrower range on the same carriers
-    i_part, q_part = preamble(STRUCTURE_B, 17, -1.3, 120.0, 104)
-    write_symbol("sym_b_p17.hex", i_part, q_part, "carriers, structure B, offset 17, timing -1.3 samples, noise 120")
-    result = run.single("b_p17", STRUCTURE_B, "sym_b_p17.hex", i_part, q_part,
+    i_part, q_part = preamble(STRUCTURE_B, 16, -1.3, 120.0, 104)
+    write_symbol("sym_b_p16.hex", i_part, q_part, "carriers, structure B, offset 16, timing -1.3 samples, noise 120")
+    result = run.single("b_p16", STRUCTURE_B, "sym_b_p16.hex", i_part, q_part,
                         settings_for(STRUCTURE_B, shift=11))
-    assert result.o_star == 17 and result.lock
+    assert result.o_star == 16 and result.lock
     assert np.abs(result.d_i).max() == model.PRODUCT_LIMIT
-    write_store("store_b_p17.hex", result, "store image, case b_p17")
-    result = run.single("b_p17_range", STRUCTURE_B, "sym_b_p17.hex", i_part, q_part,
+    write_store("store_b_p16.hex", result, "store image, case b_p16")
+    result = run.single("b_p16_range", STRUCTURE_B, "sym_b_p16.hex", i_part, q_part,
                         settings_for(STRUCTURE_B, shift=11, o_min=0, span=96))
-    assert result.o_star == 17 and result.lock
+    assert result.o_star == 16 and result.lock
 
     # large timing offset, C(o*) in the third quadrant
     i_part, q_part = preamble(STRUCTURE_B, -61, -1100.3, 40.0, 108)
@@ -269,7 +269,7 @@ def build():
 
     # equal magnitudes at two offsets
     for case, low, high, tau, seed in (("tie_far", -40, 30, 0.75, 106),
-                                       ("tie_near", 4, 5, -2.25, 107)):
+                                       ("tie_near", 2, 3, -2.25, 107)):
         i_part, q_part = tie_symbol(STRUCTURE_A, low, high, tau, 40.0, seed)
         name = f"sym_{case}.hex"
         write_symbol(name, i_part, q_part, f"carriers, structure A, equal combs at {low} and {high}, timing {tau} samples")
@@ -305,7 +305,7 @@ def read_hex(path):
 
 def read_back(run):
     # Run the model again from the written files to catch a format slip.
-    for name, case in (("store_a_0.hex", "a_0"), ("store_b_p17.hex", "b_p17")):
+    for name, case in (("store_a_0.hex", "a_0"), ("store_b_p16.hex", "b_p16")):
         result = next(r for c, f, r in run.summary if c == case)
         d_i, d_q = model.products_from_store_words(read_hex(OUT / name))
         assert np.array_equal(d_i, result.d_i) and np.array_equal(d_q, result.d_q)

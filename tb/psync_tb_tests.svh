@@ -133,27 +133,27 @@
     table_load(0, CONTENT_A);
     reg_write(REG_TABLE0, TABLE_A);
 
-    load_expected("b_p17_0");
+    load_expected("b_p16_0");
     configure_case(1);
-    load_symbol("b_p17");
-    arm_case("b_p17", 0, 1'b1);
-    check_store_file("b_p17");
+    load_symbol("b_p16");
+    arm_case("b_p16", 0, 1'b1);
+    check_store_file("b_p16");
     core_cycles(6);
     stream(0, BEATS - 1, 1'b1, 5);
-    wait_frame_end("b_p17");
-    check_frame_registers("b_p17");
+    wait_frame_end("b_p16");
+    check_frame_registers("b_p16");
 
     // bs_valid while armed, the newer code wins
-    load_expected("b_p17_range_0");
+    load_expected("b_p16_range_0");
     reg_write(REG_RANGE, range_reset());
     bs_pulse(8'h11);
     core_cycles(3);
     configure_case(1);
-    arm_case("b_p17_range", 0);
+    arm_case("b_p16_range", 0);
     core_cycles(6);
     stream(0, BEATS - 1, 1'b1);
-    wait_frame_end("b_p17_range");
-    check_frame_registers("b_p17_range");
+    wait_frame_end("b_p16_range");
+    check_frame_registers("b_p16_range");
   endtask
 
   // -------------------------------------------------------------------------
@@ -186,14 +186,15 @@
           $sformatf("load into the searched table took its second word %0d cycles before the result",
                     offset_valid_cycle - load_second_cycle));
     check_frame_registers("b_m61");
-    table_load(1, CONTENT_B);
 
+    // the table loaded behind the search serves the next frames
+    reg_write(REG_TABLE0, 32'd0);
     load_expected("tie_far_0");
-    configure_case(0);
+    configure_case(1);
     model_frame("tie_far", 0, "tie_far", 0, 1'b1);
 
     load_expected("tie_near_0");
-    configure_case(0);
+    configure_case(1);
     model_frame("tie_near", 0, "tie_near");
   endtask
 
@@ -437,7 +438,7 @@
     reg_write(REG_STATUS, 32'h200);
 
     // writes in the search apply from the next frame
-    load_symbol("b_p17");
+    load_symbol("b_p16");
     arm_reference("writes in the search", CODE_Z2);
     core_cycles(6);
     fork
@@ -502,7 +503,7 @@
     check_skip("load before the search", 2);
 
     // load over the search start
-    load_symbol("b_p17");
+    load_symbol("b_p16");
     arm_skipped("load over the search start", CODE_Z2);
     core_cycles(6);
     fork
@@ -597,7 +598,7 @@
     restore_small();
 
     // front-end reset in a capture
-    load_symbol("b_p17");
+    load_symbol("b_p16");
     arm_reference("fe reset in capture", CODE_Z2);
     core_cycles(6);
     fork
@@ -628,7 +629,7 @@
     restore_small();
 
     // front-end reset while a correction transfer is in flight
-    load_symbol("b_p17");
+    load_symbol("b_p16");
     arm_reference("fe reset in transfer", CODE_Z2);
     core_cycles(6);
     delivered = fe_delivered;
