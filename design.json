@@ -68,7 +68,8 @@
       "+test=config",
       "+test=frames",
       "+test=resets",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,7 +6,7 @@ module psync_scan_tb;
 
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 4096;
-  localparam int PATTERN_START = 16;
+  localparam int ALTERNATING_BITS = 16;
   localparam realtime PERIOD = 40ns;
 
   logic        clk_core;
@@ -65,7 +65,6 @@ module psync_scan_tb;
   int       found_length [CHAINS];
   int       mismatches [CHAINS];
   bit       history [CHAINS][MAX_LENGTH * 4];
-  logic     last_out [CHAINS];
   int       longest;
   int       errors;
   int       checks;
@@ -95,7 +94,7 @@ module psync_scan_tb;
     int position;
     position = shifts[chain] - flush;
     if (position < 0) return 1'b0;
-    if (position < PATTERN_START) return ~position[0];
+    if (position < ALTERNATING_BITS) return ~position[0];
     return next_bit(chain);
   endfunction
 
@@ -112,7 +111,6 @@ module psync_scan_tb;
       end
       if (found_length[chain] == 0 && first_one[chain] > 0 && scan_out[chain] === 1'b1)
         found_length[chain] = shifts[chain] - first_one[chain] + 1;
-      last_out[chain] = scan_out[chain];
     end
   endfunction
 

@@ -757,6 +757,22 @@
   endtask
 
   // -------------------------------------------------------------------------
+  // every lane wins once: the a_0 symbol peaks at offset 0, so a one-pass
+  // range from -l puts the peak on lane l
+
+  task automatic test_lanes();
+    cycle_limit = 40000 + lanes * 20000;
+    set_structures_small();
+    table_load(0, CONTENT_Z1);
+    table_load(1, CONTENT_Z2);
+    load_symbol("a_0");
+    for (int lane = 0; lane < lanes; lane++) begin
+      reg_write(REG_RANGE, {20'd0, 4'd1, 8'(-lane)});
+      small_frame($sformatf("peak on lane %0d", lane), CODE_Z1);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
 
   task automatic run_test(string name);
     case (name)
@@ -768,6 +784,7 @@
       "frames":         test_frames();
       "resets":         test_resets();
       "reset_transfer": test_reset_transfer();
+      "lanes":          test_lanes();
       default:          fail({"unknown test ", name});
     endcase
   endtask

@@ -133,7 +133,8 @@ module psync_xcheck_tb;
       zero("res_offset", res_offset, 8);
       zero("res_timing", res_timing, 16);
       zero("cfg_out_data", cfg_out_data, 32);
-      zero("scan_out[14:0]", scan_out[14:0], 15);
+      for (int chain = 0; chain < 15; chain++)
+        zero($sformatf("scan_out[%0d]", chain), scan_out[chain], 1);
     end else begin
       known("fft_ready", fft_ready, 1);
       known("cfg_in_ready", cfg_in_ready, 1);
@@ -144,7 +145,8 @@ module psync_xcheck_tb;
       known("res_offset", res_offset, 8);
       known("res_timing", res_timing, 16);
       known("cfg_out_data", cfg_out_data, 32);
-      known("scan_out[14:0]", scan_out[14:0], 15);
+      for (int chain = 0; chain < 15; chain++)
+        known($sformatf("scan_out[%0d]", chain), scan_out[chain], 1);
     end
     core_checks++;
   endfunction
@@ -202,7 +204,8 @@ module psync_xcheck_tb;
           core_outputs(1'b0);
           core_released++;
           if (core_released >= READY_CYCLES && fft_ready !== 1'b1)
-            fail($sformatf("fft_ready low %0d cycles after the core reset", core_released));
+            bad("fft_ready rise", $sformatf("fft_ready %b %0d cycles after the core reset",
+                                            fft_ready, core_released));
         end
       end
       #(CORE_PERIOD * 3 / 4);
