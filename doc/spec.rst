@@ -240,7 +240,9 @@ holds search_cycles x 6 / search_passes to 42,000 cycles, 7,000 a pass. Because
 the last stored word (word 7,167, bin 30,719 + Dx) is written about 1,000 beats
 before the end of the symbol, the search starts before the last carrier arrives
 when the FFT streams without gaps. At 32 lanes and the largest structure the
-passes take 41,520 cycles and the pipeline 11 more.
+passes would take 41,520 cycles and the pipeline 11 more. At the chosen 24
+lanes eight passes take 55,360 read cycles, and the workload run measures
+54,341 cycles from the last carrier, 40,756 when normalized to six passes.
 
 Clocks, resets and modes
 ------------------------
@@ -331,7 +333,10 @@ unit                   function
 =====================  ==============================================================
 
 The sizing parameter ``LANES`` of ``psync`` is 24, 32 or 48. It is set once by
-the first synthesis to whichever comes nearest the planned 32,000 cells.
+the first synthesis to whichever comes nearest the planned 32,000 cells. The
+first synthesis gave 54,332 cells at 24 lanes, 65,340 at 32 and 86,314 at 48,
+so ``LANES`` is 24. The plan's estimate of 620 cells a lane was low: a lane
+takes about 1,100, since it keeps a copy of its sums for the peak search.
 
 Unit interfaces
 ---------------
@@ -343,9 +348,12 @@ cycle high.
 psync_fft_rx (frame control)
   inputs ``fft_valid``, ``fft_sos``, ``fft_data[47:0]``, ``bs_valid``,
   ``bs_structure[7:0]``; from cfg ``search_enable``, ``table_code0[7:0]``,
-  ``table_code1[7:0]``, ``table_loaded[1:0]``, ``table_dirty[1:0]``; from
-  store ``capture_complete`` (pulse, word 7,167 written) and
-  ``search_active``; from peak ``result_valid``; from loop ``loop_done``.
+  ``table_code1[7:0]``, ``table_used[1:0]`` (TABLEn not all zero),
+  ``table_loaded[1:0]``, ``table_dirty[1:0]``; from store
+  ``capture_complete`` (pulse, word 7,167 written); from loop ``loop_done``.
+  The frame stays in its search state until ``loop_done``, so it needs no
+  separate result state, and the ports ``search_active`` and
+  ``result_valid`` stand unused.
   Outputs ``fft_ready``; ``frame_arm`` (pulse) with ``frame_table``;
   ``beat_valid``, ``beat_index[13:0]``, ``beat_data[47:0]`` to diff (carriers
   of the symbol in capture only); ``search_start`` and ``frame_skip``
@@ -388,11 +396,17 @@ psync_cdc
   ``fe_time_corr`` (clk_fe) and ``transfer_pending`` (clk_core).
 
 psync_cfg
-  the ``cfg_*`` ports; ``frame_arm``, ``frame_table``; status inputs.
+  the ``cfg_*`` ports; ``frame_arm``, ``frame_table``; ``load_ready``; the
+  status inputs ``frame_busy``, ``frame_skip``, ``skip_reason``,
+  ``bs_ignored``, ``res_offset_valid``, ``res_offset``, ``res_lock``,
+  ``res_timing``, ``result_magnitude``, ``freq_corr``, ``time_corr`` and
+  ``transfer_pending``.
   Outputs the frame copies (``frame_dx``, ``frame_noc``, ``frame_omin``,
   ``frame_passes``, ``frame_threshold``, ``frame_shift``, ``frame_gain``, the
   loop gains), ``search_enable``, ``loop_enable``, ``table_code0/1``,
-  ``table_loaded``, ``table_dirty`` and the table load port.
+  ``table_used``, ``table_loaded``, ``table_dirty`` and the table load port.
+  Its parameter ``LANES`` gives the ID field, the RANGE reset and the RANGE
+  check.
 
 Floorplan
 ---------
