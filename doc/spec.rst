@@ -352,8 +352,7 @@ psync_fft_rx (frame control)
   ``table_loaded[1:0]``, ``table_dirty[1:0]``; from store
   ``capture_complete`` (pulse, word 7,167 written); from loop ``loop_done``.
   The frame stays in its search state until ``loop_done``, so it needs no
-  separate result state, and the ports ``search_active`` and
-  ``result_valid`` stand unused.
+  separate result state.
   Outputs ``fft_ready``; ``frame_arm`` (pulse) with ``frame_table``;
   ``beat_valid``, ``beat_index[13:0]``, ``beat_data[47:0]`` to diff (carriers
   of the symbol in capture only); ``search_start`` and ``frame_skip``
@@ -372,7 +371,7 @@ psync_store, psync_bank, psync_rdmux, psync_bcast, psync_pattern, psync_lane, ps
   ``frame_omin[7:0]``, ``frame_passes[3:0]``, ``frame_threshold[24:0]``;
   ``frame_skip``; table load port ``load_valid``, ``load_table``,
   ``load_addr[8:0]``, ``load_data[31:0]`` with ``load_ready`` back to cfg.
-  Outputs ``capture_complete``, ``search_active``, ``table_busy[1:0]``,
+  Outputs ``capture_complete``,
   ``result_valid`` (with ``res_offset_valid``), ``result_offset[7:0]``,
   ``result_lock``, ``result_magnitude[24:0]``, ``result_i[23:0]``,
   ``result_q[23:0]``, and the ports ``res_offset_valid``, ``res_offset``,

@@ -90,7 +90,6 @@ module psync #(
   logic [12:0] wr_index;
   logic [63:0] wr_data;
   logic        capture_complete;
-  logic        search_active;
   logic [14:0] pair_count;
   logic [1:0]  pilot_phase;
   logic        bus_read;
@@ -166,8 +165,6 @@ module psync #(
     .table_loaded     (table_loaded),
     .table_dirty      (table_dirty),
     .capture_complete (capture_complete),
-    .search_active    (search_active),
-    .result_valid     (result_valid),
     .loop_done        (loop_done),
     .frame_arm        (frame_arm),
     .frame_table      (frame_table),
@@ -209,7 +206,6 @@ module psync #(
     .frame_omin       (frame_omin),
     .frame_passes     (frame_passes),
     .capture_complete (capture_complete),
-    .search_active    (search_active),
     .pair_count       (pair_count),
     .pilot_phase      (pilot_phase),
     .bus_read         (bus_read),
@@ -285,7 +281,6 @@ module psync #(
     .load_addr      (load_addr),
     .load_data      (load_data),
     .load_ready     (load_ready),
-    .table_busy     (),
     .chain_nonzero  (chain_nonzero),
     .chain_negative (chain_negative)
   );

@@ -22,8 +22,6 @@ module psync_fft_rx (
   input  logic [1:0]  table_loaded,
   input  logic [1:0]  table_dirty,
   input  logic        capture_complete,
-  input  logic        search_active,
-  input  logic        result_valid,
   input  logic        loop_done,
   output logic        frame_arm,
   output logic        frame_table,

@@ -25,11 +25,11 @@ module psync_pattern #(
   input  logic [8:0]       load_addr,
   input  logic [31:0]      load_data,
   output logic             load_ready,
-  output logic [1:0]       table_busy,
   output logic [LANES+2:0] chain_nonzero,
   output logic [LANES+2:0] chain_negative
 );
 
+  logic [1:0] table_busy;
   logic       load_take;
   logic [1:0] load_hit;
   logic [1:0] read_hit;

@@ -20,7 +20,6 @@ module psync_store #(
   input  logic [7:0]  frame_omin,
   input  logic [3:0]  frame_passes,
   output logic        capture_complete,
-  output logic        search_active,
   output logic [14:0] pair_count,
   output logic [1:0]  pilot_phase,
   output logic        bus_read,
@@ -150,8 +149,6 @@ module psync_store #(
       end
     end
   end
-
-  assign search_active = bus_read;
 
   // read flags, delayed to meet the word at the root register
   always_ff @(posedge clk or negedge rst_n) begin
