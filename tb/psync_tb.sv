@@ -1106,6 +1106,10 @@ module psync_tb;
   localparam logic [31:0] TABLE_Z1 = {1'b0, 15'd1201, 2'b0, 6'd3, CODE_Z1};
   localparam logic [31:0] TABLE_Z2 = {1'b0, 15'd1601, 2'b0, 6'd8, CODE_Z2};
   localparam logic [31:0] TABLE_Z3 = {1'b0, 15'd2049, 2'b0, 6'd32, CODE_Z3};
+  localparam logic [7:0] CODE_P1 = 8'h15;
+  localparam logic [7:0] CODE_P0 = 8'h03;
+  localparam logic [31:0] TABLE_P1 = {1'b0, 15'd5, 2'b0, 6'd3, CODE_P1};
+  localparam logic [31:0] TABLE_P0 = {1'b0, 15'd3, 2'b0, 6'd3, CODE_P0};
 
   function automatic void make_sub_table(int content, int source, int first_pair, int pairs);
     int m;

@@ -36,6 +36,8 @@
     measure_search = 1'b1;
 
     for (int frame = 0; frame < 4; frame++) begin
+      logic [24:0] previous_peak;
+      previous_peak = (frame == 0) ? 25'd0 : 25'(field(12, 25, 0));
       filler_stop();
       load_symbol($sformatf("loop_f%0d", frame));
       arm_case("loop", frame, frame == 0);
@@ -49,6 +51,9 @@
           seen = timing_seen;
           core_cycles(2000);
           reg_expect(REG_STATUS, 32'h10, 32'h18, "STATUS in the search");
+          // past the first pass, PEAK still holds the previous frame's
+          core_cycles(6000);
+          reg_expect(REG_PEAK, 32'(previous_peak), 32'hFFFF_FFFF, "PEAK in the next search");
           wait (timing_seen > seen);
           core_cycles(5);
           reg_expect(REG_STATUS, 32'h400, 32'h410, "STATUS in the correction transfer");
@@ -541,6 +546,16 @@
     core_cycles(6);
     stream(0, BEATS - 1, 1'b1);
     check_skip("table not loaded after reset", 2);
+
+    // the smallest structures: NoC 5 has one pair, NoC 3 none, which locks
+    // only at a threshold of 0
+    table_load(0, CONTENT_Z1);
+    reg_write(REG_TABLE0, TABLE_P1);
+    load_symbol("a_0");
+    small_frame("one pair", CODE_P1);
+    reg_write(REG_TABLE0, TABLE_P0);
+    reg_write(REG_THRESHOLD, 32'd0);
+    small_frame("no pair", CODE_P0);
   endtask
 
   // -------------------------------------------------------------------------
