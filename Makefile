@@ -14,6 +14,8 @@ SHELL := bash
 
 -include tools/synth.mk
 include tools/pnr.mk
+include tools/eqcheck.mk
+include tools/sim.mk
 
 FLOW := flow/setup.tcl $(wildcard flow/settings/*.tcl)
 
