@@ -36,16 +36,17 @@ or does not pass yet, the row says so.
      - The lock register is on an ungated clock and loads with ``res_offset``
        at R+11; the loop enable pulses only one cycle after
        ``res_timing_valid``.
-     - bind assertion: lock updated before the loop update in every frame (A0
-       half). The B0 bench is not written yet.
+     - bound assertion on the loop's inputs, lock updated before every loop
+       step (``make bench-bind``, A0 half). The B0 bench is not written yet.
    * - R3
      - high
      - Nulling the DC product by comparing the input carrier counter needs a
        different constant for every Dx, which the spares cannot hold.
      - The store is indexed from the DC bin, so the DC product is always at
        s = 14,336 (word 3,584, bank 7, address 0, bits [15:0]).
-     - bind assertion on the store's write port for two structures of
-       different Dx and NoC (A0 half). The B0 bench is not written yet.
+     - bound assertion on the store's write port, DC product in word 3,584
+       slot 0 for Dx 3, 8 and 32 (``make bench-bind``, A0 half). The B0 bench
+       is not written yet.
    * - R4
      - medium
      - A table load still running when the search starts gives a pattern that
@@ -53,58 +54,62 @@ or does not pass yet, the row says so.
      - Superseded by R12 and R15: a table is busy only while its passes read it,
        and a frame whose table is not loaded, or was changed since arming, is
        skipped with the lock flag clear.
-     - bench: load into the armed frame's table, load into the searched table,
-       load into the other table
+     - bench runs ``frames`` and ``mixed``: load into the armed frame's table,
+       into the searched table and into the other table
    * - R5
      - medium
      - The SRAM input hold was understated (slow A_ADDR 0.85 to 1.38 ns,
        A_DIN 1.05 to 1.22 ns); about 1,000 delay cells were not budgeted.
      - About 80 delay cells a bank in the channels; macros clocked early only.
      - hold estimate at every SRAM input at placement, slow and fast corners
-       (placement run record); routed hold report at sign-off
+       (run 003: every A_DIN and A_ADDR pin misses by up to 0.74 ns before
+       repair); the routed hold report is not made yet
    * - R6
      - medium
      - Spare clusters placed only over placed logic miss the channels and the
        north street, where repair buffers land later.
      - Grid over every row area, distance between cell centres on the routed
        layout, two cluster sizes.
-     - spare coverage script on the placed layout; on the routed layout at
-       sign-off
+     - floorplan check on the placed layout (farthest cell 68.0 um from a
+       spare); the routed layout is not checked yet
    * - R7
      - medium
      - After rotation VDD! lies in a 38.8 um band beside the pin edge, which a
        uniform TopMetal1 pitch misses on about half of the macros.
      - TopMetal1 straps placed per macro over that band as well as on the
        regular pitch.
-     - via count on every macro supply pin shape in the floorplan run; signoff
-       grid and ir
+     - via count on every macro supply pin shape in the floorplan run (run
+       001); sign-off grid and ir not run yet
    * - R8
      - medium
      - R90 with R270 reverses the bit order between the two macros of a pair,
        so merge inputs lie far apart and the channel overflows.
      - West macro R90, east macro its mirror image, bit i of both at one height.
-     - floorplan check of macro orientation on the placed database
+     - floorplan check of macro orientation and bit heights on the placed
+       database
    * - R9
      - medium
      - A core reset between clk_fe sampling the request and capturing the
        words clears a reset-type holding register, so clk_fe captures a mix.
      - The holding register has no reset; only request, acknowledge and their
        state are reset, and the core's acknowledge synchronizer resets to 1.
-     - bench: rst_core_n asserted in each cycle of a transfer
+     - bench run ``reset_transfer``: rst_core_n asserted in each of 27
+       cycles of a transfer
    * - R10
      - medium
      - The mapping from product to word to bank had no window base, so a 32K
        window could spill into a fifteenth bank or read index -96.
      - Stored index s = bin - 2048 for every structure, 7,168 words in 14
        banks; the stream order of the carriers is fixed (R16).
-     - bench cases at offsets -96, 0 and +95 with the largest structure
+     - bench run ``offsets``: offsets -96, 0 and +95 with the largest
+       structure
    * - R11
      - low
      - The clk_fe chain (about 100 flops) cannot be balanced with core chains
        of about 480.
      - The clk_fe chain is shorter by design.
-     - scan chain check on the placed database; the shift simulation is not
-       written yet
+     - floorplan check of the chains and ``make scan-shift`` on the placed
+       netlist
    * - R12
      - high
      - A load into the selected table waits for a search that the frame then
@@ -113,28 +118,31 @@ or does not pass yet, the row says so.
      - A table is busy only while search passes read it, so a load waits at
        most one search. A load into an armed frame's table proceeds and the
        frame is skipped.
-     - bench: load into the armed frame's table; load into the searched table
+     - bench run ``frames``: load into the armed frame's table, load into
+       the searched table
    * - R13
      - high
      - After a core reset in mid-packet, the controller's next payload word is
        decoded as a header.
      - A ``cfg_in_first`` input marks headers; after reset the decoder drops
        words until a header.
-     - bench: core reset in the middle of a table load
+     - bench run ``config``: core reset in the middle of a table load with
+       valid held
    * - R14
      - high
      - A range write during pass 2 moves pass 3 to offsets that the frame never
        meant to search, so the true offset is skipped.
      - Range, threshold, gains and the table's parameters are copied at arming
        and used until the frame ends.
-     - bench: register write during a search
+     - bench runs ``frames`` and ``offsets``: register writes during a
+       search
    * - R15
      - high
      - After a core reset in the middle of a load, or at power-up, a table
        with stale or random words is searched and drives the loop.
      - A loaded bit per table, cleared by reset and at load start, set by the
        last word; a frame on an unloaded table is skipped with lock clear.
-     - bench: frame after a core reset without a reload
+     - bench run ``frames``: frame after a core reset without a reload
    * - R16
      - medium
      - The plan never said which bin arrives with ``fft_sos`` or in what
@@ -142,4 +150,4 @@ or does not pass yet, the row says so.
        for another.
      - All 32,768 bins in ascending frequency, bins 0 and 1 with
        ``fft_sos``, DC at bin 16,384.
-     - every bench case (the model builds the stream this way)
+     - every bench run (the model builds the stream this way)
