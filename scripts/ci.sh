@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench and mutants, layout through placement, equivalence, early sign-off
+# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,7 +54,7 @@ cases_current() {
 }
 
 function_checks() {
-  signoff_partial "$out/function.verdict" --only lock,design,bench,mutants --out "$out/signoff-function"
+  signoff_partial "$out/function.verdict" --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 }
 
 layout() {
