@@ -412,9 +412,23 @@ Floorplan
 
 The outline is a 4:1 strip pressed between the FFT to the north and the
 equalizer to the south. The starting utilization is 52%, which fixes the
-outline at RTL freeze from the synthesized scan netlist, spares included; the
-outline never grows after that. Until then the die is the trial estimate of
-about 4,880 x 1,220 um.
+outline at RTL freeze from the scan netlist, spares included; the outline
+never grows after that.
+
+We derived it from the placement of the scan netlist at 24 lanes on the trial
+outline of 4,880 x 1,220 um (run 006 of the run records). That placement holds
+1,106,505 um2 of standard cells (the netlist with its flops swapped for scan
+flops, 27,720 um2 of spare clusters, the reset and scan-enable trees and the
+repair cells of placement) and 2,260,873 um2 of macros, so
+
+  core area = (1,106,505 + 2,260,873) / 0.52 = 6,475,727 um2
+
+which at 4:1 is 5,089.5 x 1,272.4 um. Rounded up to whole sites (0.48 um) and
+rows (3.78 um) the core is 5,089.92 x 1,273.86 um, and with the core margins
+the die is 5,099.52 x 1,281.42 um. Counting the placement's own trees and
+repair cells in the area gives about 200,000 um2 more core than the bare scan
+netlist would, which leaves room for the clock tree, the hold cells and the
+ECO.
 
 ::
 
