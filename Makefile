@@ -1,4 +1,4 @@
-# PSYNC build: synthesis, floorplan and placement
+# PSYNC build: synthesis, floorplan, placement, clock tree, routing and the final layout
 
 DESIGN := psync
 BUILD ?= build/$(DESIGN)
@@ -14,31 +14,80 @@ SHELL := bash
 
 -include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 
-FLOW := flow/setup.tcl $(wildcard flow/settings/*.tcl)
+SETUP := flow/setup.tcl
+STAGES := floorplan place cts grt route eco
 
-.PHONY: all synth floorplan place check picture clean
-all: place check picture
+.PHONY: all synth $(STAGES) final gds shift check picture clean
+all: gds check picture
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(FLOW) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+# Each stage reads the database of the one before it, so a change reruns the flow from
+# the stage that it touches.
+$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(FLOW) flow/place.tcl flow/scan.tcl flow/spares.tcl
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(SETUP) flow/settings/place.tcl flow/settings/cts.tcl flow/cts.tcl flow/common.tcl
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SETUP) flow/settings/route.tcl flow/grt.tcl
+	$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(SETUP) flow/route.tcl
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SETUP) flow/settings/route.tcl flow/eco.tcl
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+$(BUILD)/final.def: $(BUILD)/eco.odb $(SETUP) flow/final.tcl
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	python3 flow/merge_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+# shift mode on the routed layout, reported only
+shift: $(BUILD)/eco.odb
+	$(PNR_RUN) flow/shift.tcl 2>&1 | tee $(BUILD)/logs/shift.log
 
 check: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
-picture: $(BUILD)/place.png
+picture: $(BUILD)/place.png $(BUILD)/final.png
 $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 	python3 scripts/picture.py $(BUILD)/place.def $@
+$(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
+	python3 scripts/picture.py $< $@ 1600
+
+# The whole sign-off on the final layout, then the project's own checks: the
+# bound assertions, the scan shift through every chain, the four-state reset
+# check of the RTL and of the final netlist, and TopMetal2 spacing on the GDS.
+# Every step runs, and the target fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff/psync
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/psync.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory bench-bind || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final.v || status=1; \
+	python3 scripts/tm2_spacing.py $(BUILD)/final.gds || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/floorplan.* $(BUILD)/place.* $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

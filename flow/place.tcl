@@ -5,6 +5,7 @@ source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/common.tcl
 
 # Buffers a net in place-ordered groups of at most limit loads, level by level, until the
 # driver sees no more than limit. The buffers are dont_touch, since timing repair would
@@ -23,7 +24,7 @@ proc buffer_tree {root master_name limit prefix} {
     foreach group [group_by_place $loads $limit] {
       set name "${prefix}_${level}_$count"
       set buffer [odb::dbInst_create [block] $master $name]
-      set net [odb::dbNet_create [block] $name]
+      set net [odb::dbNet_create [block] ${name}_out]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
@@ -47,10 +48,6 @@ proc buffer_tree {root master_name limit prefix} {
   puts "place: [$root getName] buffered by $total cells in $level levels"
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 proc iterm_place {iterm} { centre [$iterm getInst] }
 
 # Halves the longer side until every group has at most limit members.
@@ -68,32 +65,6 @@ proc group_by_place {iterms limit} {
   if {$half >= [llength $sorted]} { set half [expr {[llength $sorted] / 2}] }
   concat [group_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
          [group_by_place [lrange $sorted $half end] $limit]
-}
-
-# New cells join no group, and the legalizer would move them out of every region: a cell
-# that stands in a region joins that region's group before each legalization.
-proc adopt_into_regions {} {
-  set boxes {}
-  foreach region [[block] getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  set adopted 0
-  foreach inst [[block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    lassign [centre $inst] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
-        break
-      }
-    }
-  }
-  puts "place: $adopted new cells joined the regions they stand in"
 }
 
 # Takes out the buffers and inverter pairs that placement strung behind the synchronized
@@ -128,6 +99,29 @@ proc reset_roots {} {
   dict values $roots
 }
 
+# Ports whose net still meets logic without a buffer between; clocks get their trees,
+# and a constant output has none.
+proc buffer_bare_ports {master} {
+  set ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]
+  set count 0
+  foreach name $ports {
+    set bterm [[block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {$input != [$iterm isInputSignal]} continue
+      if {![regexp {^sg13g2_(buf_|inv_|tie)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer
+    puts "place: $name buffered by hand"
+    incr count
+  }
+  puts "place: $count ports buffered one by one"
+}
+
 open_stage floorplan
 load_timing
 set_routing_layers -signal $signal_layers
@@ -153,10 +147,15 @@ buffer_tree [port_net scan_en] $scan_enable_buffer $fanout_limit scan_enable
 foreach root [reset_roots] {
   buffer_tree $root $reset_buffer $fanout_limit reset_[regsub -all {[^A-Za-z0-9]} [$root getName] {}]
 }
+
+# A buffer at every port. buffer_ports passes over inputs under case analysis, and these
+# get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_bare_ports $port_buffer
 global_connect
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_margins
 report_worst_slack -max
 report_tns
 
@@ -185,37 +184,6 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $build/reports/place_setup_ends.rpt
 
 # Estimated hold at every SRAM input, before the clock tree and hold repair.
-proc report_macro_hold {file} {
-  set out [open $file w]
-  puts $out [format "%-45s %-6s %-5s %9s %9s %6s" instance pins corner worst mean failing]
-  foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set groups {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name [[$iterm getMTerm] getName]
-      if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $name -> group]} continue
-      dict lappend groups [expr {$group in {ADDR DIN} ? $group : "CTRL"}] $name
-    }
-    dict for {group pins} $groups {
-      foreach corner {slow fast} {
-        set slacks {}
-        foreach pin $pins {
-          set path [lindex [find_timing_paths -path_delay min -to [get_pins "[$inst getName]/$pin"] -scenes $corner] 0]
-          if {$path ne ""} { lappend slacks [$path slack] }
-        }
-        if {![llength $slacks]} continue
-        set worst [tcl::mathfunc::min {*}$slacks]
-        set mean [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]
-        set failing 0
-        foreach slack $slacks { if {$slack < 0} { incr failing } }
-        puts $out [format "%-45s %-6s %-5s %9.3f %9.3f %6d" [$inst getName] $group $corner \
-          [sta::time_sta_ui $worst] [sta::time_sta_ui $mean] $failing]
-      }
-    }
-  }
-  close $out
-}
 report_macro_hold $build/reports/place_macro_hold.rpt
 
 write_stage place

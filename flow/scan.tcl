@@ -170,29 +170,55 @@ proc remove_dead_net {net} {
   }
 }
 
-# The netlist ties scan_out low: the port now takes the chain's last flop through a buffer.
+# The netlist ties scan_out low. The port now takes the chain's last flop through an AND
+# with the scan enable, so it stays 0 in functional mode, as the RTL and the benches have it.
 proc connect_scan_out {port data flop} {
-  global scan_out_buffer
+  global scan_out_gate
   set bterm [[block] findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   if {$old ne "NULL"} { remove_dead_net $old }
   set net [odb::dbNet_create [block] $port]
   $bterm connect $net
-  set name "scan_out_buffer_[regsub -all {[^0-9]} $port {}]"
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] $name]
-  [$buffer findITerm A] connect $data
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}[$flop getLocation]
-  $buffer setPlacementStatus PLACED
+  set name "scan_out_gate_[regsub -all {[^0-9]} $port {}]"
+  set gate [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_gate] $name]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm X] connect $net
+  $gate setLocation {*}[$flop getLocation]
+  $gate setPlacementStatus PLACED
 }
 
-# A scan port moves along the east edge to the height of the flop at its chain's end.
-proc place_scan_port {port flop} {
+# Scan ports move along the east edge to the heights of the flops at their chains' ends,
+# in order of height and at least pin_gap apart, clear of the other pins on that edge.
+# Two ports at the heads of neighbouring chains can want the same height, which stops
+# global routing (GRT-0080).
+proc clear_of {y taken gap} {
+  foreach other $taken { if {abs($other - $y) < $gap} { return 0 } }
+  return 1
+}
+
+proc place_scan_ports {wanted} {
   global pin_layer_horizontal
+  set pin_gap 1.68
+  set track 0.42
   set die [[block] getDieArea]
-  set y [microns [lindex [$flop getLocation] 1]]
-  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [microns [$die xMax]] $y] -force_to_die_boundary
+  set taken {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box xMax] == [$die xMax]} { lappend taken [microns [expr {([$box yMin] + [$box yMax]) / 2}]] }
+    }
+  }
+  set last -1e9
+  foreach item [lsort -real -index 1 $wanted] {
+    lassign $item port y
+    set y [expr {max($track * ceil($y / $track), $last + $pin_gap)}]
+    while {![clear_of $y $taken $pin_gap]} { set y [expr {$y + $pin_gap}] }
+    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [microns [$die xMax]] $y] -force_to_die_boundary
+    set last $y
+  }
 }
 
 proc stitch_scan_chains {} {
@@ -213,6 +239,7 @@ proc stitch_scan_chains {} {
 
   set report [open $::build/reports/scan_chains.rpt w]
   set index 0
+  set wanted {}
   foreach chain $chains {
     set chain [safe_tail $chain $first_stages]
     set previous [port_net "scan_in\[$index\]"]
@@ -223,13 +250,14 @@ proc stitch_scan_chains {} {
       set previous [pin_net $flop Q]
     }
     connect_scan_out "scan_out\[$index\]" $previous [lindex $chain end]
-    place_scan_port "scan_in\[$index\]" [lindex $chain 0]
-    place_scan_port "scan_out\[$index\]" [lindex $chain end]
+    lappend wanted [list "scan_in\[$index\]" [microns [lindex [[lindex $chain 0] getLocation] 1]]]
+    lappend wanted [list "scan_out\[$index\]" [microns [lindex [[lindex $chain end] getLocation] 1]]]
     set domain [expr {$index < $core_chains ? $core_clock_port : $fe_clock_port}]
     puts $report [format "chain %2d  %-9s %5d flops  head %s  tail %s" $index $domain [llength $chain] \
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
   }
   close $report
+  place_scan_ports $wanted
   puts "scan: $index chains stitched, [llength $core] core and [llength $fe] $fe_clock_port flops"
 }

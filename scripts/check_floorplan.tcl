@@ -45,7 +45,9 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set needed [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
 set frozen [expr {[info exists outline_frozen] && $outline_frozen}]
 if {$frozen} {
-  verdict utilization [expr {abs($utilization - $target_utilization) <= 1.0}] [format "%.1f%% of the core, target %.0f%%" $utilization $target_utilization]
+  verdict utilization [expr {abs($utilization - $target_utilization) <= 1.0}] [format \
+    "%.1f%% of the core (cells %.0f, macros %.0f um2), target %.0f%%; frozen core %.0f um2, %.0f um2 needed now" \
+    $utilization $cell_area $macro_area $target_utilization $core_area $needed]
 } else {
   verdict utilization [expr {$utilization <= 100.0 * $place_density + 5.0}] [format \
     "%.1f%% of the core (cells %.0f, macros %.0f um2); trial outline, %.0f%% needs a core of %.0f um2 (%.0f x %.0f um at 4:1)" \
@@ -148,6 +150,7 @@ proc edge_of {box} {
 }
 set signal_layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_faults {}
+set pin_places {}
 set checked 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -167,6 +170,8 @@ foreach bterm [$block getBTerms] {
       }
       if {$side eq ""} { lappend pin_faults "$name has no side"; continue }
       if {[edge_of $box] ne $side} { lappend pin_faults "$name on [edge_of $box], not $side" }
+      set along [expr {[edge_of $box] in {top bottom} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+      lappend pin_places [list "[edge_of $box] $layer" [expr {$along / 2}] $name]
       if {$name eq "clk_core" && abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $die_w / 2) > 5.0} {
         lappend pin_faults "clk_core off the middle of the south edge"
       }
@@ -174,6 +179,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pins [expr {![llength $pin_faults]}] "$checked signal pins[expr {[llength $pin_faults] ? ": [lrange $pin_faults 0 5]" : " on their edges, Metal1 to Metal5"}]"
+
+# Two pins on one layer of one edge stand at least a track apart; global routing stops on
+# pins that share a place.
+set crowded {}
+set closest 1e9
+set sorted [lsort -index 0 [lsort -integer -index 1 $pin_places]]
+foreach this [lrange $sorted 0 end-1] next [lrange $sorted 1 end] {
+  if {[lindex $this 0] ne [lindex $next 0]} continue
+  set gap [um [expr {[lindex $next 1] - [lindex $this 1]}]]
+  set closest [expr {min($closest, $gap)}]
+  if {$gap < 0.42} { lappend crowded "[lindex $this 2] and [lindex $next 2] [format %.2f $gap] um apart" }
+}
+verdict pin_spacing [expr {![llength $crowded]}] [format "closest pins on one edge and layer %.2f um apart%s" $closest \
+  [expr {[llength $crowded] ? ": [llength $crowded] pairs, [lrange $crowded 0 3]" : ""}]]
 
 # routing layers of the flow and of the supply wiring
 lassign [split $signal_layers -] low high
@@ -230,7 +249,9 @@ proc scan_successors {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set through [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] ||
+                         ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")}]
+      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] } elseif {$through} {
         set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
         if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       }
@@ -292,6 +313,36 @@ set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict chains [expr {![llength $chain_faults] && !$unstitched}] \
   "$chain_count chains, lengths $lengths, $unstitched flops outside[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 4]" : ""}]"
+# Each scan_out is the AND of its chain's end and the scan enable, so it is 0 in function.
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [list inst $inst] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set gate_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend gate_faults "scan_out\[$chain\] open"; continue }
+  lassign [buffered_source [$bterm getNet]] kind gate
+  if {$kind ne "inst" || ![string match sg13g2_and2_* [[$gate getMaster] getName]]} {
+    lappend gate_faults "scan_out\[$chain\] not driven by an AND"
+    continue
+  }
+  set enable [[$gate findITerm B] getNet]
+  if {$enable eq "NULL" || [buffered_source $enable] ne [list port scan_en]} {
+    lappend gate_faults "scan_out\[$chain\] gated by [expr {$enable eq "NULL" ? "nothing" : [$enable getName]}], not scan_en"
+  }
+}
+verdict scan_out_gating [expr {![llength $gate_faults]}] \
+  "$chain_count scan outputs[expr {[llength $gate_faults] ? ": [lrange $gate_faults 0 3]" : " gated by scan_en"}]"
 verdict chain_balance [expr {$spread <= 1}] "core chains differ by $spread flops"
 set fe_flops [llength [lsearch -all [dict values $domain] $fe_clock_port]]
 verdict chain_15 [expr {[lindex $lengths end] == $fe_flops && $fe_flops > 0}] "chain $core_chains holds [lindex $lengths end] of the $fe_flops $fe_clock_port flops"

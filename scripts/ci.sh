@@ -66,7 +66,7 @@ floorplan_check() {
 }
 
 equivalence() {
-  make eqcheck-scan EQ_NETLIST=build/psync/place.v
+  make equiv-scan EQ_NETLIST=build/psync/place.v
 }
 
 early_signoff() {

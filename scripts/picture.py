@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed DEF: macros, and standard cells coloured by unit."""
+"""Picture of a placed or routed DEF: macros, and standard cells coloured by unit."""
 
 import os
 import re
@@ -13,6 +13,7 @@ UNITS = [
     ("u_rdmux", 0x16A085), ("gen_bank", 0x27AE60), ("u_store", 0xD35400), ("u_diff", 0xC0392B),
     ("u_fft_rx", 0xF1C40F), ("u_pattern", 0x1ABC9C), ("u_cfg", 0x7F8C8D), ("u_loop", 0xE84393),
     ("u_cdc", 0x00CEC9), ("spare_", 0xFFFFFF), ("scan_", 0xFDCB6E),
+    ("clkbuf_", 0xFF00FF), ("hold", 0xFFFF00),
 ]
 OTHER = 0x636E72
 MACRO = 0xB8E994
@@ -32,7 +33,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def main(def_path, png_path):
+def main(def_path, png_path, image_width):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
@@ -58,7 +59,7 @@ def main(def_path, png_path):
 
     for match in pattern.finditer(components):
         name, master, x, y, orient = match.groups()
-        if master not in sizes:
+        if master not in sizes or master.startswith("sg13g2_fill"):
             continue
         width, height = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
@@ -86,8 +87,8 @@ def main(def_path, png_path):
         props.dither_pattern = 0 if color != MACRO else 2
         view.insert_layer(view.end_layers(), props)
     view.zoom_box(db.DBox(die[0] - 20, die[1] - 20, die[2] + 20, die[3] + 20))
-    view.save_image(png_path, 2400, int(2400 * (die[3] - die[1] + 40) / (die[2] - die[0] + 40)))
+    view.save_image(png_path, image_width, int(image_width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40)))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 2400)

@@ -1,11 +1,15 @@
 # Floorplan settings
 
-# outline, trial estimate until the scan netlist is frozen
-set die_width 4880.0
-set die_height 1220.0
+# Outline frozen at RTL freeze: the placed scan netlist with its spares and the macros
+# over 52%, on a 4:1 core of 10,604 sites by 337 rows. It never grows after this.
+set core_width 5089.92
+set core_height 1273.86
 set core_margin_x 4.8
 set core_margin_y 3.78
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 set target_utilization 52.0
+set outline_frozen 1
 
 # macro columns
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -49,8 +53,10 @@ set unit_regions {
   east  {u_cfg?* u_loop?*}
 }
 
-# rows stop this far from a macro edge
-set macro_halo 1.92
+# Rows stop this far from a macro edge. The SRAMs' NWell reaches 0.225 um past their
+# outline and a cell's 0.24 um past its own, and sign-off holds two NWells of different
+# nets 1.8 um apart (NW.b1); at 1.92 um the rows beside the macros came to 1.455 um.
+set macro_halo 2.88
 
 # signals on Metal2 to Metal5, cell pins on Metal1
 set signal_layers Metal2-Metal5

@@ -7,7 +7,7 @@ set core_chains 15
 set core_clock_port clk_core
 set fe_clock_port clk_fe
 set scan_enable_buffer sg13g2_buf_4
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_1
 set reset_buffer sg13g2_buf_4
 set fanout_limit 8
 
@@ -20,3 +20,9 @@ set spare_lane_every 4
 set spare_reach 70.0
 set spare_anchors {u_store?bus_data* u_store?bus_write* u_loop?*}
 set spare_anchor_margin 40.0
+
+# ports and repairs
+set port_buffer sg13g2_buf_2
+# Sign-off's slow corner reads more wire than the flow's estimates and extraction, so
+# repairs keep a share of every capacitance and slew limit in hand.
+set repair_margins {-cap_margin 20 -slew_margin 20}
