@@ -14,7 +14,7 @@ EQ_LIBS := $(EQ_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 EQ_LIBERTY := $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBS),'$(lib)'))
 
-.PHONY: eqcheck-synth eqcheck-scan
+.PHONY: equiv-synth equiv-scan
 
 # eqcheck refuses inputs in its working folder and paths through links, so each
 # job gets a fresh folder with copies of its inputs one level below.
@@ -36,13 +36,13 @@ define eqcheck_run
 		echo "eqcheck $(1): exit $$status"; exit $$status; }
 endef
 
-eqcheck-synth: $(SYNTH_DIR)/psync.v
+equiv-synth: $(SYNTH_DIR)/psync.v
 	$(call eqcheck_reference,synth)
 	cp $(SYNTH_DIR)/psync.v $(EQ_DIR)/synth/in/psync.v
 	$(call eqcheck_run,synth)
 
 # The scan outputs are taken off both designs, and scan_en is held low.
-eqcheck-scan: $(EQ_NETLIST)
+equiv-scan: $(EQ_NETLIST)
 	$(call eqcheck_reference,scan,--remove-port scan_out)
 	tools/eqcheck/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/scan/in/psync.v psync scan_out
 	$(call eqcheck_run,scan)
