@@ -1,10 +1,16 @@
 Runs
 ====
 
-Slack is in func at the slow corner, with ideal clocks, after setup repair and
-legalization; hold is the worst estimate at the SRAM inputs at the slow and
-fast corners (run 003). Area is the design area with the macros, over the core of the trial
-outline.
+Slack is in func at the slow corner, after setup repair and legalization. Up
+to run 006 the clocks are ideal, and hold is the worst estimate at the SRAM
+inputs at the slow and fast corners (run 003); from run 007 on the clocks are
+propagated and hold is the worst of all endpoints at the slow and fast
+corners, on estimated wires for the tree and extracted wires once routed.
+Overflow is that of global placement up to run 006 and of global routing
+after it; DRC counts the router's violations. Run 009 gives sign-off's own
+figures for the layout of run 008; its deck results are in the run record. Area is the design area with
+the macros, over the core of the trial outline up to run 005 and of the frozen
+outline from run 006 on.
 
 ===== ============================ ========== ========== ============== ========== ========== =======================
 run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow   DRC        area
@@ -14,6 +20,10 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 003   placement, hold estimate     --         --         -0.74 / -0.31  --         --         --
 004   placement, checks            --         --         --             --         --         --
 005   placement (build/psync)      +0.34      0.00       -0.74 / -0.31  0.096      not routed 3,546,657 um2 (60%)
+006   placement, frozen outline    +0.58      0.00       --             0.093      not routed 3,371,020 um2 (52%)
+007   clock tree                   +0.445     0.00       +0.058/+0.050  --         not routed 3,398,802 um2 (52%)
+008   routed, ECO (build/psync)    +0.400     0.00       +0.174/+0.080  0          0          3,420,355 um2 (53%)
+009   sign-off of run 008          +0.218     0.00       +0.215/+0.072  --         see 009    3,420,355 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 The only failing setup endpoint of run 002 is the port path to
