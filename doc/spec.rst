@@ -272,7 +272,9 @@ In shift mode both clocks run at 25 MHz. Every flop is a scan flop
 shorter clk_fe chain (chain 15), with no chain ending on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low; the
-flow stitches the chains after the first global placement.
+flow stitches the chains after the first global placement and drives each
+``scan_out`` through an AND with ``scan_en``, so the outputs read 0 in
+functional mode as they do in the RTL.
 
 Gated register groups are each bank's capture register, the lane accumulators
 of each group of four lanes, the loop filter state and the table load path.
@@ -452,7 +454,10 @@ Each pair column holds two banks, the west one rotated R90 and the east one its
 mirror image, so both pin edges face a shared vertical channel of about 70 um
 with bit i of both macros at the same height. The channel holds both capture
 registers, the merge register, the input drivers and delay cells. Adjacent
-pairs stand back to back 20 um apart under a placement blockage. The read
+pairs stand back to back 20 um apart under a placement blockage. Rows stop
+2.88 um from every macro edge, because the cells' N-well and the macro's, on
+different nets, need 1.8 um of P-well between them (the kit's rule NW.b1),
+and a gap of 1.92 um left only 1.46 to 1.68 um. The read
 words merge along an OR chain towards the root under the spine, and the
 broadcast runs in the open south band, never through the SRAM field. The
 pattern chain starts at lane 0 under the sign tables at the east end.
@@ -463,6 +468,14 @@ TopMetal2 belongs to the chip. In R90 the macros' Metal4 supply pins run
 horizontally, and VDD! lies mostly in a 38.8 um band beside the pin edge, so
 TopMetal1 straps are placed over that band of every macro as well as on the
 regular pitch. Static IR drop is within 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e7a257. The routed layout built from it met
+setup and hold in both modes at every corner in the sign-off's own timing,
+and no sign-off item asked for an RTL change. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 Spare cells
 -----------
