@@ -7,41 +7,52 @@ structure in use at every integer carrier offset from -96 to +95, reports the
 winning offset with its lock flag and fine timing, and closes a frequency and
 timing loop once per frame through a 55.296 MHz front-end clock domain. It is
 one flat block on IHP SG13G2 at 120 MHz with 16 SRAM macros, laid out as a
-4:1 strip.
+4:1 strip of 5,099.52 x 1,281.42 um.
 
-![Placement at 24 lanes, trial outline](runs/lanes24-placement.png)
+![Routed layout](runs/008-routed.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan and
 clocking), `doc/interface.rst` (ports, registers, packets, ordering rules and
 resets) and `doc/design_review.rst` (review findings and what covers them).
+The block is flat, so the sign-off's own timing is the flat timing of the
+whole design; no hierarchy is timed separately.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are
-in place. The block is **not signed off**: it has not been routed yet, and no
-whole sign-off run has been made. The RTL is not frozen, and the outline is
-still the trial estimate.
+The RTL is frozen (commit 6e7a257) and the block is routed to GDS. The block
+is **not signed off**. The last whole sign-off run (run 009) passed every check
+but two: the kit's DRC deck found 2,038 markers of one well-spacing rule
+(NW.b1) at the macro edges, and the record of the main figures did not exist
+yet. The flow has since widened the macro halo for NW.b1, and that layout has
+passed a timing-only sign-off run; its whole run is open (see
+`runs/009-signoff.rst` and `signoff/pending`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 8.333 ns at slow, 1.08 V, 125 C | placed WNS +0.09 ns, TNS 0 (func, slow, ideal clocks) | `runs/synthesis-lanes.rst` |
-| size | about 32,000 cells, 24 to 48 lanes | 53,726 cells (51,278 logic) at 24 lanes | `runs/synthesis-lanes.rst` |
+| core clock, setup | 8.333 ns at slow, 1.08 V, 125 C | +0.218 ns (func, slow), +0.880 ns (shift, slow) | run 009, timing run on the final layout |
+| hold | met at slow and fast | +0.215 ns (slow), +0.072 ns (fast) | run 009, timing run on the final layout |
+| clocks | built trees | skew 0.236 ns, port skew 0.063 ns, clock slew 68 ps | run 009, timing run on the final layout |
+| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,136 placed | run 009, third whole run |
 | search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | bench workload run |
 | latency | winning offset within 13 cycles of the last read | R+11 by design; the bench allows 14 past the read count | bench |
-| utilization | 52% at RTL freeze | 57.3% of the trial outline (outline not derived yet) | `runs/synthesis-lanes.rst` |
-| spare cells | about 2%, every cell within 75 um | 2.51%, farthest cell 68.0 um (placed, not routed) | `runs/synthesis-lanes.rst` |
-| static IR drop | 3% per rail | not measured | |
-| hold | met at slow and fast | not repaired yet; SRAM inputs need delay cells | `runs/003-sram-hold.rst` |
+| utilization | 52% at RTL freeze | 52.7% after routing (outline derived from 52%) | run 009, third whole run |
+| spare cells | about 2%, every cell within 75 um | 2.95% of the cell area, farthest cell 68.9 um | runs 008 and 009 |
+| static IR drop | 3% per rail | 0.066% (0.79 mV), fed at the TopMetal1 pins | run 009, third whole run |
+| power | | 87.0 mW on the workload run | run 009, third whole run |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 2,038 NW.b1 markers before the halo change, not run since | run 009 |
 | B0 respin | metal-only ECO, two changes | not started | |
 
-The figures come from commit ba8684b's RTL (the bench figures from e364b21).
+The figures come from the layout of commit 1d44b07 (flow) on the RTL of
+commit 6e7a257; the third whole run was made on the layout just before the
+halo change, the timing run on the final one.
 
 ### Open
 
-- Clock tree, hold repair, routing, GDS and a whole sign-off run.
-- RTL freeze and the outline from 52% utilization.
-- The B0 respin and its bench.
-- Coverage from freeze on in the landing checks; mutants: see `signoff/pending`.
+- A whole sign-off run on the final layout, with `--record`, to confirm the
+  NW.b1 fix and write `runs/signoff.csv`.
+- The spare share (2.95%) is over the 2% aimed at.
+- The B0 respin: the ECO script, its patched RTL and bench, the layer XOR and
+  the list of spares used.
 
 ## Building and testing
 
@@ -52,11 +63,10 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 | command | what it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command: model check, fresh cases, bench and mutants under sign-off, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off, bound assertions |
-| `make synth` | synthesis to `build/psync/synth/psync.v` with a cell count by unit |
-| `make place` | floorplan, power grid, scan, spare cells and placement |
+| `bash scripts/ci.sh` | the test command: model check, fresh cases, bench, coverage and mutants under sign-off, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off, bound assertions |
+| `make` | synthesis, floorplan, placement, clock tree, routing, ECO and the GDS in `build/psync/` |
+| `make signoff` | the whole sign-off on the final layout and the project's own checks (bound assertions, scan shift, four-state reset check, TopMetal2 spacing) |
 | `make check` | the floorplan and scan check on the placed layout |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the reference model |
-| `signoff run signoff/psync.toml` | the sign-off |
 
 The tools and which one runs each step are listed in `tools/README.rst`.
