@@ -74,14 +74,17 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
 # The whole sign-off on the final layout, then the project's own checks: the
-# bound assertions, the scan shift through every chain, the four-state reset
-# check of the RTL and of the final netlist, and TopMetal2 spacing on the GDS.
-# Every step runs, and the target fails if any of them fails.
+# floorplan, scan and spare rules on the routed layout, the bound assertions,
+# the scan shift through every chain, the four-state reset check of the RTL
+# and of the final netlist, and TopMetal2 spacing on the GDS. Every step runs,
+# and the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/psync
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/psync.toml --out $(SIGNOFF_OUT) || status=1; \
+	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+		2>&1 | tee $(BUILD)/logs/check_final.log || status=1; \
 	$(MAKE) --no-print-directory bench-bind || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

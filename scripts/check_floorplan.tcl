@@ -37,6 +37,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
@@ -249,7 +250,7 @@ proc scan_successors {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set through [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] ||
+      set through [expr {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]] ||
                          ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")}]
       if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] } elseif {$through} {
         set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]

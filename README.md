@@ -36,7 +36,7 @@ passed a timing-only sign-off run; its whole run is open (see
 | search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | bench workload run |
 | latency | winning offset within 13 cycles of the last read | R+11 by design; the bench allows 14 past the read count | bench |
 | utilization | 52% at RTL freeze | 52.7% after routing (outline derived from 52%) | run 009, third whole run |
-| spare cells | about 2%, every cell within 75 um | 2.95% of the cell area, farthest cell 68.9 um | runs 008 and 009 |
+| spare cells | about 2%, every cell within 75 um | 2.62% of the cell area, farthest cell 68.9 um (routed) | floorplan check on the final layout |
 | static IR drop | 3% per rail | 0.066% (0.79 mV), fed at the TopMetal1 pins | run 009, third whole run |
 | power | | 87.0 mW on the workload run | run 009, third whole run |
 | DRC, LVS | clean, no waiver | LVS clean; DRC 2,038 NW.b1 markers before the halo change, not run since | run 009 |
@@ -50,7 +50,7 @@ halo change, the timing run on the final one.
 
 - A whole sign-off run on the final layout, with `--record`, to confirm the
   NW.b1 fix and write `runs/signoff.csv`.
-- The spare share (2.95%) is over the 2% aimed at.
+- The spare share (2.62% on the routed layout) is over the 2% aimed at.
 - The B0 respin: the ECO script, its patched RTL and bench, the layer XOR and
   the list of spares used.
 
