@@ -40,7 +40,7 @@ port                    dir  width  clock      function
 ``scan_en``             in   1      both       scan shift enable, also the clock gates' test enable
 ``test_mode``           in   1                 raw reset ports in place of the synchronizers
 ``scan_in``             in   16     both       chain inputs, chain 15 in clk_fe
-``scan_out``            out  16     both       chain outputs
+``scan_out``            out  16     both       chain outputs, 0 while ``scan_en`` is low
 ======================  ===  =====  =========  ==========================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are low. ``res_offset``,
