@@ -24,6 +24,7 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 007   clock tree                   +0.445     0.00       +0.058/+0.050  --         not routed 3,398,802 um2 (52%)
 008   routed, ECO (build/psync)    +0.400     0.00       +0.174/+0.080  0          0          3,420,355 um2 (53%)
 009   sign-off of run 008          +0.218     0.00       +0.215/+0.072  --         see 009    3,420,355 um2 (53%)
+010   whole sign-off, PASS         +0.218     0.00       +0.215/+0.072  --         0          3,420,355 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 The only failing setup endpoint of run 002 is the port path to
