@@ -89,3 +89,8 @@ load_ff = 20
 figure = "search_cycles_six_passes"
 value = "bench_search_cycles * 6 / bench_search_passes"
 max = 42000
+
+# outline frozen at RTL freeze: 52% starting utilization, die 5,099.52 x 1,281.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 6534630
