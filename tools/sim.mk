@@ -13,7 +13,8 @@ SIM_LAYOUT := $(or $(BUILD),build/psync)
 SCAN_REPORT ?= $(SIM_LAYOUT)/reports/scan_chains.rpt
 
 # design.json gives the sources, the bench and the first clock's period
-sim_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+sim_json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
 SIM_RTL ?= $(call sim_json," ".join(d["files"]))
 SIM_BENCH_TOP = $(call sim_json,d["bench"]["top"])
 SIM_BENCH_FILES = $(call sim_json," ".join(d["bench"]["files"]))
@@ -72,7 +73,7 @@ bench-bind:
 	   for dir in $(SIM_BENCH_INC); do echo -I $$dir; done; \
 	   for file in $(SIM_BENCH_FILES) $(SIM_BIND) $(SIM_RTL) $(SIM_KIT_FILES); do echo $$file; done; \
 	 } > $(SIM_BENCH_LIST)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 		> $(SIM_DIR)/bench/runs.txt
 	@test -s $(SIM_DIR)/bench/runs.txt || { echo "bench-bind: FAIL, design.json lists no runs"; exit 1; }
 	@rm -f $(SIM_DIR)/bench/*.verdict $(SIM_DIR)/bench/*.log

@@ -5,15 +5,16 @@ saved_goal := $(.DEFAULT_GOAL)
 
 SYNTH_DIR ?= build/psync/synth
 SYNTH_THREADS ?= 4
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 .PHONY: synth synth-sizes
 
 synth: $(SYNTH_DIR)/psync.v
 
 # Without LANES the parameter of the RTL stands.
-$(SYNTH_DIR)/psync.v: design.json $(RTL_FILES) constraints/psync.sdc tools/synth.tcl
-	test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+$(SYNTH_DIR)/psync.v: $(DESIGN_JSON) $(RTL_FILES) constraints/psync.sdc tools/synth.tcl
+	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(or $(LANES),default) $(SYNTH_THREADS) $(RTL_FILES) \
