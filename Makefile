@@ -16,6 +16,9 @@ SHELL := bash
 include tools/pnr.mk
 include tools/equivalence.mk
 include tools/sim.mk
+include eco/b0.mk
+include flow/b0.mk
+include flow/views.mk
 
 SETUP := flow/setup.tcl
 STAGES := floorplan place cts grt route eco

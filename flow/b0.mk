@@ -1,0 +1,1 @@
+# B0 layout: the metal-only ECO on the routed A0 database
