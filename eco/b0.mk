@@ -1,1 +1,53 @@
 # B0 sources, synthesis and bench: the A0 sources patched in the build folder
+
+B0_DIR := build/psync_b0
+B0_SRC := $(B0_DIR)/src
+B0_STAMP := $(B0_SRC)/.patched
+B0_JSON := eco/design.json
+B0_PATCHES := eco/rtl.patch eco/tb.patch
+B0_SIM_DIR ?= build/sim_b0
+
+.PHONY: b0-sources b0-synth b0-cases b0-runs bench-b0-bind
+
+b0-sources: $(B0_STAMP)
+
+# Both patches go onto a fresh copy, and only the files whose content changed
+# are written into the source folder, so a bench change leaves the RTL's
+# timestamps and the netlist alone. A hunk that needs fuzz counts as failed.
+$(B0_STAMP): $(B0_PATCHES) $(wildcard rtl/* tb/*)
+	staging=$$(mktemp -d); \
+	trap 'rm -rf $$staging' EXIT; \
+	cp -R rtl tb $$staging/ && \
+	for patch in $(B0_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $$staging -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+			--reject-file=- < $$patch || { echo "b0-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done && \
+	mkdir -p $(B0_SRC) && \
+	rsync -rc --delete --exclude=.patched $$staging/ $(B0_SRC)/
+	touch $@
+
+# The design file also lists the bench runs, which do not touch synthesis, so
+# a new run rebuilds no netlist.
+b0-synth: $(B0_STAMP)
+	$(MAKE) --no-print-directory -o $(B0_JSON) DESIGN_JSON=$(B0_JSON) SYNTH_DIR=$(B0_DIR)/synth \
+		$(B0_DIR)/synth/psync.v
+
+b0-cases:
+	python3 model/gen_cases.py
+
+# Every A0 run is also a B0 run, on the same sources and bench files.
+b0-runs:
+	@python3 -c 'import json, sys; \
+		a0, b0 = (json.load(open(name))["bench"] for name in ("design.json", "$(B0_JSON)")); \
+		missing = [run for run in a0["plusargs"] if run not in b0["plusargs"]]; \
+		files = [name.split("/")[-1] for name in b0["files"]] != [name.split("/")[-1] for name in a0["files"]]; \
+		print("b0-runs: FAIL, $(B0_JSON) lacks " + " ".join(missing) if missing else \
+		      "b0-runs: FAIL, $(B0_JSON) lists other bench files than design.json" if files else \
+		      "b0-runs: every A0 run is listed"); \
+		sys.exit(1 if missing or files else 0)'
+
+# The bound assertions of A0 and the B0 checkers of the patched bench.
+bench-b0-bind: b0-runs $(B0_STAMP)
+	$(MAKE) --no-print-directory bench-bind DESIGN_JSON=$(B0_JSON) SIM_DIR=$(B0_SIM_DIR) \
+		SIM_BIND="$(B0_SRC)/tb/psync_bind.sv $(B0_SRC)/tb/psync_bind_b0.sv"
