@@ -1,4 +1,4 @@
-# Floorplan and scan rules on a placed DEF; any failed rule or error ends with exit 1
+# Floorplan, scan and spare rules on a placed or routed DEF; any failed rule or error ends with exit 1
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set build $::env(BUILD)
@@ -408,6 +408,137 @@ set clusters [llength [lsort -unique [lmap inst [$block getInsts] {
 }]]]
 verdict spares [expr {$farthest <= 75.0}] [format "%d clusters, %.2f%% of the cell area, farthest cell %.1f um from a spare (%s)" \
   [expr {$clusters - 1}] [expr {100.0 * $spare_area / $cell_area}] $farthest $far_cell]
+
+# Spare density by region. Full clusters must stand densest in the lane band, so each
+# region's full-cluster cell area is taken over its row area; all spares are shown beside.
+set field [lmap pair $pairs { list [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox] }]
+set field_bottom [tcl::mathfunc::min {*}[lmap boxes $field { expr {min([[lindex $boxes 0] yMin], [[lindex $boxes 1] yMin])} }]]
+set field_left [tcl::mathfunc::min {*}[lmap boxes $field { [lindex $boxes 0] xMin }]]
+set field_right [tcl::mathfunc::max {*}[lmap boxes $field { [lindex $boxes 1] xMax }]]
+set columns {}
+set index 0
+foreach boxes $field {
+  lassign $boxes west east
+  set name [expr {$index == 7 ? "channel_tables" : "channel_P$index"}]
+  lappend columns [list $name [$west xMax] [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+  incr index
+}
+set ordered [lsort -integer -index 0 [lmap boxes $field { list [[lindex $boxes 0] xMin] [[lindex $boxes 1] xMax] [[lindex $boxes 0] yMax] [[lindex $boxes 1] yMax] }]]
+set widest 0
+foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
+  set gap [list [lindex $left 1] [lindex $right 0] [expr {min([lindex $left 3], [lindex $right 2])}]]
+  if {[lindex $gap 1] - [lindex $gap 0] > $widest} {
+    set widest [expr {[lindex $gap 1] - [lindex $gap 0]}]
+    set spine_gap $gap
+  }
+}
+lappend columns [list spine {*}$spine_gap]
+set macro_boxes [lmap inst [concat [dict values $banks] [dict values $tables]] { $inst getBBox }]
+
+proc region_of {x y} {
+  global field_bottom field_left field_right columns macro_boxes
+  if {$y < $field_bottom} { return lane_band }
+  if {$x < $field_left} { return west }
+  if {$x >= $field_right} { return east }
+  foreach column $columns {
+    lassign $column name x0 x1 top
+    if {$x >= $x0 && $x < $x1 && $y < $top} { return $name }
+  }
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y < [$box yMax]} { return macros }
+  }
+  return north_street
+}
+proc add_to {name key value} {
+  upvar $name table
+  dict set table $key [expr {([dict exists $table $key] ? [dict get $table $key] : 0.0) + $value}]
+}
+
+# row area by region, each row cut at the macro edges
+set cuts [lsort -integer -unique [concat {*}[lmap box $macro_boxes { list [$box xMin] [$box xMax] }]]]
+set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set edges [list [$box xMin]]
+  foreach x $cuts { if {$x > [$box xMin] && $x < [$box xMax]} { lappend edges $x } }
+  lappend edges [$box xMax]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    add_to row_area [region_of [expr {($x0 + $x1) / 2}] $y] [expr {[um [expr {$x1 - $x0}]] * [um [$box dy]]}]
+  }
+}
+
+# A cluster is full when it holds a master that small clusters lack.
+set extra_masters [lmap master $spare_full { expr {$master in $spare_small ? [continue] : $master} }]
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} { dict lappend members $number $inst }
+}
+set spare_by_region {}
+set full_by_region {}
+set clusters_by_region {}
+set full_clusters 0
+dict for {number insts} $members {
+  set full [expr {[llength [lmap inst $insts { expr {[[$inst getMaster] getName] in $extra_masters ? 1 : [continue]} }]] > 0}]
+  incr full_clusters $full
+  set cluster_area {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    add_to spare_by_region $region $area
+    if {$full} { add_to full_by_region $region $area }
+    add_to cluster_area $region $area
+  }
+  # a cluster counts where most of its area stands
+  set home [lindex [lsort -real -decreasing -stride 2 -index 1 $cluster_area] 0]
+  add_to clusters_by_region $home 1
+  if {$full} { add_to clusters_by_region $home,full 1 }
+}
+
+puts [format "     %-15s %11s %9s %9s %9s %11s %11s" region "rows (um2)" clusters full "spare um2" "spare/rows" "full/rows"]
+set region_names [concat lane_band [lmap column $columns { lindex $column 0 }] north_street west east]
+set share {}
+set misplaced {}
+foreach name [concat $region_names macros] {
+  set rows [expr {[dict exists $row_area $name] ? [dict get $row_area $name] : 0.0}]
+  set spare [expr {[dict exists $spare_by_region $name] ? [dict get $spare_by_region $name] : 0.0}]
+  set full [expr {[dict exists $full_by_region $name] ? [dict get $full_by_region $name] : 0.0}]
+  set count [expr {[dict exists $clusters_by_region $name] ? int([dict get $clusters_by_region $name]) : 0}]
+  set full_count [expr {[dict exists $clusters_by_region $name,full] ? int([dict get $clusters_by_region $name,full]) : 0}]
+  if {$name eq "macros"} {
+    if {$spare > 0 || $rows > 0} { lappend misplaced [format "%.0f um2 of rows and %.0f um2 of spares beside no region" $rows $spare] }
+    continue
+  }
+  if {$rows <= 0} {
+    lappend misplaced "$name has no rows"
+    continue
+  }
+  dict set share $name [expr {100.0 * $full / $rows}]
+  puts [format "     %-15s %11.0f %9d %9d %9.0f %10.3f%% %10.3f%%" $name $rows $count $full_count $spare \
+    [expr {100.0 * $spare / $rows}] [dict get $share $name]]
+}
+set denser {}
+if {[dict exists $share lane_band]} {
+  dict for {name value} $share {
+    if {$name ne "lane_band" && $value >= [dict get $share lane_band]} { lappend denser [format "%s %.3f%%" $name $value] }
+  }
+}
+# The spare rules of the specification hold on the routed layout, so a placed one only
+# reports the density.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set density_ok [expr {[dict exists $share lane_band] && ![llength $denser] && ![llength $misplaced] && $full_clusters > 0}]
+set density_detail [format "full clusters %.3f%% of the lane band's rows%s" \
+  [expr {[dict exists $share lane_band] ? [dict get $share lane_band] : 0.0}] \
+  [expr {[llength $denser] || [llength $misplaced] ? ", denser or faulty: [concat $denser $misplaced]" : ", densest of all regions"}]]
+if {$routed} {
+  verdict spare_density $density_ok $density_detail
+} else {
+  puts [format "%-4s %-22s %s" [expr {$density_ok ? "pass" : "miss"}] spare_density "$density_detail; judged on the routed layout only"]
+}
 } message]} {
   puts "FAIL check_floorplan: $message"
   incr failures
