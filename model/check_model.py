@@ -253,6 +253,23 @@ def revision_b0():
     assert a0.loop != model.LoopState() and b0.loop == model.LoopState()
 
 
+@check
+def revision_b0_store():
+    # B0 clears bits [15:0] of store word 3,584 and no other bit, at every Dx
+    rng = np.random.default_rng(11)
+    i_part = rng.integers(-2047, 2048, model.BINS)
+    q_part = rng.integers(-2047, 2048, model.BINS)
+    for dx in (3, 8, 32):
+        structure = gen_cases.make_structure(0x40 + dx, dx, 60 * dx + 1, 0x2C3D4E)
+        a0 = model.run_frame(i_part, q_part, structure, model.Settings())
+        b0 = model.run_frame(i_part, q_part, structure, model.Settings(), revision="b0")
+        a0_words = model.store_words(a0.d_i, a0.d_q)
+        b0_words = model.store_words(b0.d_i, b0.d_q)
+        changed = [w for w, (x, y) in enumerate(zip(a0_words, b0_words)) if x != y]
+        assert changed == [3584], (dx, changed)
+        assert a0_words[3584] & 0xFFFF and b0_words[3584] == a0_words[3584] & ~0xFFFF, dx
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--break", dest="breaks", action="append", default=[], metavar="NAME=VALUE",
