@@ -70,8 +70,9 @@
       "+test=resets",
       "+test=reset_transfer",
       "+test=lanes",
-      "+test=b0_dc",
-      "+test=b0_lock"
+      "+test=shifts",
+      "+test=loop_limits",
+      "+test=b0"
     ]
   },
   "spec": "doc/spec.rst",
