@@ -6,7 +6,7 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= constraints/$(DESIGN).sdc
 THREADS := 8
 OPENROAD ?= openroad
-export BUILD NETLIST SDC
+export BUILD NETLIST SDC OPENROAD
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -23,7 +23,7 @@ include flow/views.mk
 SETUP := flow/setup.tcl
 STAGES := floorplan place cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds shift check picture clean
+.PHONY: all synth $(STAGES) final gds timing shift check picture clean
 all: gds check picture
 
 synth: $(NETLIST)
@@ -51,10 +51,10 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(SETUP) flow/settings/place.tcl flow/setti
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SETUP) flow/settings/route.tcl flow/grt.tcl
 	$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(SETUP) flow/route.tcl
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(SETUP) flow/settings/route.tcl flow/route.tcl flow/common.tcl flow/extract.tcl
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SETUP) flow/settings/route.tcl flow/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SETUP) flow/settings/route.tcl flow/eco.tcl flow/common.tcl flow/extract.tcl
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 $(BUILD)/final.def: $(BUILD)/eco.odb $(SETUP) flow/final.tcl
@@ -63,9 +63,15 @@ $(BUILD)/final.def: $(BUILD)/eco.odb $(SETUP) flow/final.tcl
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	python3 flow/merge_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
-# shift mode on the routed layout, reported only
-shift: $(BUILD)/eco.odb
-	$(PNR_RUN) flow/shift.tcl 2>&1 | tee $(BUILD)/logs/shift.log
+# Routed timing as sign-off reads it, by mode and corner, reported only. TIMING_DB can
+# name any routed database; the table goes to $(BUILD)/reports/NAME_timing.rpt.
+TIMING_DB ?= $(BUILD)/eco.odb
+timing:
+	mkdir -p $(BUILD)/logs
+	TIMING_DB=$(TIMING_DB) $(PNR_RUN) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing.log
+shift:
+	mkdir -p $(BUILD)/logs
+	TIMING_DB=$(TIMING_DB) MODES=shift $(PNR_RUN) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/shift.log
 
 check: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

@@ -75,12 +75,95 @@ proc report_macro_hold {file} {
   close $out
 }
 
-# Extracted wires for the timer, by way of a SPEF file.
+# Extracted wires for the timer, by way of a SPEF file. They are nominal at both corners,
+# with the platform's low via resistance, and read slow-corner setup about 0.2 ns better
+# than sign-off. The ECO stage still repairs on them, because the signed-off A0 layout
+# was built that way; its reports use read_signoff_wires.
 proc extract_wires {name} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
   read_spef $build/$name.spef
+}
+
+# Routed wires as sign-off reads them: its extraction of the DEF, a SPEF for each corner.
+# The constraints are read again on these wires, because the port budgets take their
+# reference register from the clock arrivals, and a load set after the wires is timed
+# wrongly until they are read again.
+proc read_signoff_wires {def name} {
+  global build flow_dir thread_count corner_capacitance
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set corners [dict keys $corner_capacitance]
+  foreach corner $corners { file delete $build/${name}_$corner.spef }
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $build/$name
+  file mkdir $build/logs
+  exec $openroad -exit -no_splash -threads $thread_count $flow_dir/extract.tcl >& $build/logs/${name}_extract.log
+  foreach corner $corners {
+    if {![file exists $build/${name}_$corner.spef]} {
+      error "extraction wrote no $build/${name}_$corner.spef, see $build/logs/${name}_extract.log"
+    }
+  }
+  read_corner_wires $build/$name $corners
+  load_timing
+  read_corner_wires $build/$name $corners
+  check_wires_read
+}
+
+proc read_corner_wires {prefix corners} {
+  foreach corner $corners { read_spef -corner $corner ${prefix}_$corner.spef }
+}
+
+# Timing of each mode on the wires of read_signoff_wires, as a table of worst setup and
+# hold slack by mode and corner. Each mode's constraints replace the clocks, case analysis
+# and port delays of the one before, and the wires are read again after them. The session
+# returns to the mode that it was in.
+proc report_modes {name modes} {
+  global build psync_mode corner_capacitance
+  set corners [dict keys $corner_capacitance]
+  set first $psync_mode
+  set table [open $build/reports/$name.rpt w]
+  puts $table [format "%-6s %-6s %9s %9s" mode corner setup hold]
+  foreach mode $modes {
+    set psync_mode $mode
+    load_timing
+    read_corner_wires $build/$name $corners
+    report_stage ${name}_$mode
+    foreach corner $corners {
+      puts $table [format "%-6s %-6s %9s %9s" $mode $corner [corner_slack max $corner] [corner_slack min $corner]]
+    }
+  }
+  close $table
+  if {$psync_mode ne $first} {
+    set psync_mode $first
+    load_timing
+    read_corner_wires $build/$name $corners
+  }
+}
+
+# Every driver of a net has its wires; only open outputs (unused spares) have none.
+proc check_wires_read {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "parasitics: unreadable annotation report: [string range $text 0 200]"
+  }
+  set bare {}
+  set open 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set split [string last / $name]
+    set inst [[block] findInst [string map {\\ {}} [string range $name 0 $split-1]]]
+    if {$inst eq "NULL"} { error "parasitics: no cell for $name" }
+    set iterm [$inst findITerm [string range $name $split+1 end]]
+    if {$iterm eq "NULL"} { error "parasitics: no pin $name" }
+    if {[$iterm getNet] eq "NULL"} { incr open } else { lappend bare $name }
+  }
+  if {[llength $bare] || $partial} {
+    error "parasitics: [llength $bare] drivers without wires and $partial in part: [lrange $bare 0 9]"
+  }
+  puts "parasitics: every net has wires; $open open outputs have none"
 }
 
 # worst slack of a check at one corner, or "--" where nothing is timed
@@ -90,7 +173,8 @@ proc corner_slack {delay corner} {
     set slack [$path slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
-  expr {$worst eq "" ? "--" : [format %.3f [sta::time_sta_ui $worst]]}
+  if {$worst eq ""} { return -- }
+  format %.3f [sta::time_sta_ui $worst]
 }
 
 proc cell_count {} {

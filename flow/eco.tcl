@@ -37,5 +37,5 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas -report_file $build/reports/eco_antennas.rpt
 write_stage eco
 
-extract_wires eco
+read_signoff_wires $build/eco.def eco
 report_stage eco

@@ -20,8 +20,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/route_antennas.rpt
 
-# The database is written before extraction, which drops the router's patches.
 write_stage route
 
-extract_wires route
+read_signoff_wires $build/route.def route
 report_stage route

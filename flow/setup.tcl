@@ -26,11 +26,16 @@ set dont_use_cells {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_dll* sg13g2_dlh*
 }
 
-proc open_netlist {netlist} {
-  global platform sram macro_masters design
+proc read_lefs {} {
+  global platform sram macro_masters
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   foreach master $macro_masters { read_lef $sram/lef/$master.lef }
+}
+
+proc open_netlist {netlist} {
+  global design
+  read_lefs
   read_verilog $netlist
   link_design $design
 }

@@ -18,3 +18,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Sign-off reads the slow corner's wires 12% heavier than the flow's extraction, so the
 # ECO keeps setup slack in hand.
 set eco_setup_margin 0.4
+
+# Sign-off extracts at nominal and times the slow corner on 12% more wire capacitance and
+# the fast one on 12% less.
+set corner_capacitance {slow 1.12 fast 0.88}
