@@ -33,6 +33,7 @@ b0-synth: $(B0_STAMP)
 	$(MAKE) --no-print-directory -o $(B0_JSON) DESIGN_JSON=$(B0_JSON) SYNTH_DIR=$(B0_DIR)/synth \
 		$(B0_DIR)/synth/psync.v
 
+# The generator writes the A0 and the B0 cases together.
 b0-cases:
 	python3 model/gen_cases.py
 
