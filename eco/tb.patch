@@ -150,7 +150,7 @@ diff -ruN a/tb/psync_tb.sv b/tb/psync_tb.sv
 diff -ruN a/tb/psync_tb_b0.svh b/tb/psync_tb_b0.svh
 --- a/tb/psync_tb_b0.svh
 +++ b/tb/psync_tb_b0.svh
-@@ -0,0 +1,90 @@
+@@ -0,0 +1,97 @@
 +// B0 run of psync_tb
 +
 +  // The products again with the DC product as formed, to show that the frame
@@ -207,7 +207,14 @@ diff -ruN a/tb/psync_tb_b0.svh b/tb/psync_tb_b0.svh
 +  // DC product cleared at Dx 3, 8 and 32, loop held on every frame without
 +  // lock, also on the cleared loop after a core reset
 +  task automatic test_b0();
++    int writes;
 +    cycle_limit = 400000;
++    writes = psync_tb_pkg::store_writes;
++    psync_tb_pkg::b0_bank_words = 0;
++    psync_tb_pkg::b0_dc_nulls = 0;
++    psync_tb_pkg::b0_dc_dx_nulled = '0;
++    psync_tb_pkg::b0_steps_taken = 0;
++    psync_tb_pkg::b0_steps_held = 0;
 +
 +    // The DC table takes the image slot of Z3, which this run does not use.
 +    $readmemh({case_dir, "b0_table_dc.hex"}, file_table);
@@ -223,18 +230,18 @@ diff -ruN a/tb/psync_tb_b0.svh b/tb/psync_tb_b0.svh
 +    table_load(0, CONTENT_Z3);
 +    for (int frame = 0; frame < 4; frame++) b0_frame("dc_reset", frame);
 +
-+    // Without any bound checker (store_writes stays 0) only the ports are
-+    // checked, and the run says so.
-+    if (psync_tb_pkg::store_writes == 0) begin
++    // Without the bound checkers, which count store_writes, only the ports
++    // are checked, and the run says so.
++    if (psync_tb_pkg::store_writes == writes) begin
 +      $display("B0 bound checks: none bound, results and registers checked at the ports only");
 +    end else begin
 +      $display("B0 bound checks: %0d bank words, DC product cleared %0d times (Dx mask 0x%09h), %0d loop steps with lock, %0d without",
 +               psync_tb_pkg::b0_bank_words, psync_tb_pkg::b0_dc_nulls,
 +               psync_tb_pkg::b0_dc_dx_nulled, psync_tb_pkg::b0_steps_taken,
 +               psync_tb_pkg::b0_steps_held);
-+      check(psync_tb_pkg::b0_bank_words == psync_tb_pkg::store_words_checked,
++      check(psync_tb_pkg::b0_bank_words == psync_tb_pkg::store_writes - writes,
 +            $sformatf("%0d bank writes checked for %0d store words",
-+                      psync_tb_pkg::b0_bank_words, psync_tb_pkg::store_words_checked));
++                      psync_tb_pkg::b0_bank_words, psync_tb_pkg::store_writes - writes));
 +      check(psync_tb_pkg::b0_dc_dx_nulled[3] && psync_tb_pkg::b0_dc_dx_nulled[8]
 +            && psync_tb_pkg::b0_dc_dx_nulled[32], "DC product not seen cleared at Dx 3, 8 and 32");
 +      check(psync_tb_pkg::b0_steps_taken == 6 && psync_tb_pkg::b0_steps_held == 3,
