@@ -69,7 +69,9 @@
       "+test=frames",
       "+test=resets",
       "+test=reset_transfer",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=shifts",
+      "+test=loop_limits"
     ]
   },
   "spec": "doc/spec.rst",

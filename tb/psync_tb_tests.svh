@@ -788,6 +788,103 @@
   endtask
 
   // -------------------------------------------------------------------------
+  // small product shifts on the a_0 symbol scaled down, so that every product
+  // bit from bit S-1 up reaches the store and the peak
+
+  function automatic void scale_symbol(int shift);
+    logic signed [11:0] part;
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int k = 0; k < 4; k++) begin
+        part = psync_tb_pkg::symbol[beat][12*k +: 12];
+        psync_tb_pkg::symbol[beat][12*k +: 12] = part >>> shift;
+      end
+  endfunction
+
+  task automatic test_shifts();
+    int product_shift [3] = '{0, 3, 6};
+    int symbol_shift [3]  = '{6, 5, 3};
+    cycle_limit = 90000;
+    set_structures_small();
+    table_load(0, CONTENT_Z1);
+    for (int k = 0; k < 3; k++) begin
+      load_symbol("a_0");
+      scale_symbol(symbol_shift[k]);
+      reg_write(REG_GAINS, {GAINS_RESET[31:4], 4'(product_shift[k])});
+      small_frame($sformatf("product shift %0d", product_shift[k]), CODE_Z1);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // loop outputs driven into their limits
+  //
+  // The symbol holds two carriers, at bins k and k + 3, so the store holds one
+  // product d = (c_i, c_q) at s = k - 2048. The one-pair structure P1 finds
+  // it at offset k - 16382 with C = c[0] d.
+
+  function automatic void set_carrier(int bin, int i_part, int q_part);
+    if (bin % 2) psync_tb_pkg::symbol[bin / 2][47:24] = {12'(q_part), 12'(i_part)};
+    else psync_tb_pkg::symbol[bin / 2][23:0] = {12'(q_part), 12'(i_part)};
+  endfunction
+
+  function automatic void single_product(int offset, int c_i, int c_q);
+    int sign;
+    sign = table_image[table_content[0]][0][0] ? -1 : 1;
+    for (int beat = 0; beat < BEATS; beat++) psync_tb_pkg::symbol[beat] = 48'd0;
+    set_carrier(16382 + offset, sign * c_i, sign * c_q);
+    set_carrier(16382 + offset + 3, 1, 0);
+  endfunction
+
+  task automatic loop_settings(int o_min);
+    reg_write(REG_TABLE0, TABLE_P1);
+    reg_write(REG_TGAIN0, 32'd4095);
+    reg_write(REG_THRESHOLD, 32'd0);
+    reg_write(REG_RANGE, {20'd0, 4'd1, 8'(o_min)});
+    // product shift 0, all loop gains 0, both integrators on
+    reg_write(REG_GAINS, 32'h0030_0000);
+  endtask
+
+  task automatic loop_frames(string name, int count);
+    for (int k = 0; k < count; k++) begin
+      arm_reference($sformatf("%s %0d", name, k), CODE_P1);
+      core_cycles(6);
+      stream(0, last_needed_beat(3) + 40, 1'b1);
+      wait_frame_end($sformatf("%s %0d", name, k));
+    end
+  endtask
+
+  // C = (-100, -20) gives res_timing -30,663 at G = 4095 and o* = 95 gives
+  // e_f = 24,320. With KP = KI = 0 an output grows by (n + 1) e in step n, so
+  // the timing output reaches -2^23 in step 22 and the frequency output
+  // 2^23 - 1 in step 25. An integrator moves by e a step and needs 274
+  // steps to its limit, and as many back before an output shows it, so
+  // +loop_steps and +loop_return (the way back, with both errors turned) are
+  // for runs outside CI.
+  task automatic test_loop_limits();
+    int steps, back;
+    if (!$value$plusargs("loop_steps=%d", steps)) steps = 26;
+    if (!$value$plusargs("loop_return=%d", back)) back = 0;
+    cycle_limit = 20000 + (steps + back) * 16000;
+    table_load(0, CONTENT_Z1);
+
+    loop_settings(96 - lanes);
+    single_product(95, -100, -20);
+    loop_frames("towards the limits", steps);
+    check_frame_registers("loop limits");
+    if (steps >= 25)
+      check(loop_y_f == 8388607 && loop_y_t == -8388608,
+            $sformatf("loop outputs %0d %0d short of their limits", loop_y_f, loop_y_t));
+
+    if (back > 0) begin
+      loop_settings(-96);
+      single_product(-96, -100, 20);
+      loop_frames("on the way back", back);
+      check_frame_registers("way back");
+    end
+    $display("loop state after %0d and %0d steps: Y_f %0d, Y_t %0d, A_f %0d, A_t %0d", steps, back,
+             loop_y_f, loop_y_t, loop_a_f, loop_a_t);
+  endtask
+
+  // -------------------------------------------------------------------------
 
   task automatic run_test(string name);
     case (name)
@@ -800,6 +897,8 @@
       "resets":         test_resets();
       "reset_transfer": test_reset_transfer();
       "lanes":          test_lanes();
+      "shifts":         test_shifts();
+      "loop_limits":    test_loop_limits();
       default:          fail({"unknown test ", name});
     endcase
   endtask
