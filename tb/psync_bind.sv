@@ -209,6 +209,23 @@ module psync_loop_checks (
 
 endmodule
 
+// Lane sums within P x 127 for the largest P of 9,216. Bit 21 of a sum is
+// then never set, which a surviving mutant relies on.
+module psync_lane_checks (
+  input logic               clk,
+  input logic               rst_n,
+  input logic signed [23:0] acc_i,
+  input logic signed [23:0] acc_q
+);
+
+  localparam int SUM_LIMIT = 9216 * 127;
+
+  sum_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      acc_i <= SUM_LIMIT && acc_i >= -SUM_LIMIT && acc_q <= SUM_LIMIT && acc_q >= -SUM_LIMIT)
+    else $error("lane sums %0d %0d beyond 9,216 x 127", acc_i, acc_q);
+
+endmodule
+
 // search start, for the bench's bound on the search time
 module psync_frame_checks (
   input logic clk,
@@ -279,6 +296,13 @@ bind psync_loop psync_loop_checks u_loop_checks (
   .res_timing_valid (res_timing_valid),
   .corr_update      (corr_update),
   .loop_done        (loop_done)
+);
+
+bind psync_lane psync_lane_checks u_lane_checks (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .acc_i (acc_i),
+  .acc_q (acc_q)
 );
 
 bind psync_fft_rx psync_frame_checks u_frame_checks (
