@@ -2,7 +2,7 @@
 
 A0_LAYOUT := build/psync
 B0_LAYOUT := build/psync_b0
-B0_ECO_SCRIPTS := flow/b0_eco.tcl flow/b0_common.tcl flow/common.tcl flow/setup.tcl \
+B0_ECO_SCRIPTS := flow/b0_eco.tcl flow/b0_common.tcl flow/common.tcl flow/setup.tcl flow/extract.tcl \
 	flow/settings/floorplan.tcl flow/settings/route.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -37,11 +37,11 @@ b0-xor-probe: $(B0_LAYOUT)/final.gds scripts/layer_xor.py scripts/move_cell_gds.
 	tail -2 $(B0_PROBE)/missing.rpt
 	echo "b0-xor-probe: the XOR failed on both bad inputs"
 
-# Slack on the changed paths. The flow's extraction serves both corners unless the
-# sign-off's parasitics are named (MARGIN_SPEF_SLOW, MARGIN_SPEF_FAST).
+# Slack on the changed paths, by default on the corner extractions that the ECO stage
+# wrote. Another database needs its own (MARGIN_SPEF_SLOW, MARGIN_SPEF_FAST).
 MARGIN_DB ?= $(B0_LAYOUT)/final.odb
-MARGIN_SPEF_SLOW ?= $(B0_LAYOUT)/b0.spef
-MARGIN_SPEF_FAST ?= $(MARGIN_SPEF_SLOW)
+MARGIN_SPEF_SLOW ?= $(B0_LAYOUT)/b0_slow.spef
+MARGIN_SPEF_FAST ?= $(B0_LAYOUT)/b0_fast.spef
 MARGIN_REPORT ?= $(B0_LAYOUT)/reports/b0_margin.rpt
 b0-margin: $(MARGIN_DB)
 	MARGIN_DB=$(MARGIN_DB) MARGIN_SPEF_SLOW=$(MARGIN_SPEF_SLOW) MARGIN_SPEF_FAST=$(MARGIN_SPEF_FAST) \

@@ -271,5 +271,5 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_*} $build/final.v
 
-extract_wires b0
+read_signoff_wires $build/final.def b0
 report_stage b0
