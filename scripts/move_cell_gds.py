@@ -13,8 +13,8 @@ def main(source, target):
     layout.read(source)
     top = layout.top_cells()[0]
     master = layout.cell_by_name(MASTER)
-    placed = sorted((inst.trans.disp.x, inst.trans.disp.y, inst) for inst in top.each_inst()
-                    if inst.cell_index == master), key=lambda entry: entry[:2])
+    placed = sorted(((inst.trans.disp.x, inst.trans.disp.y, inst) for inst in top.each_inst()
+                     if inst.cell_index == master), key=lambda entry: entry[:2])
     if not placed:
         raise SystemExit(f"move_cell_gds: no {MASTER} in {source}")
     x, y, inst = placed[0]
