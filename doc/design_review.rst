@@ -36,17 +36,27 @@ or does not pass yet, the row says so.
      - The lock register is on an ungated clock and loads with ``res_offset``
        at R+11; the loop enable pulses only one cycle after
        ``res_timing_valid``.
-     - bound assertion on the loop's inputs, lock updated before every loop
-       step (``make bench-bind``, A0 half). The B0 bench is not written yet.
+     - A0: bound assertion on the loop's inputs, lock updated before every
+       loop step (``make bench-bind``). B0: bench run ``b0`` on the patched
+       sources streams lock, lock, lock, miss, lock, a core reset, then miss,
+       lock, miss, lock. Every miss leaves FREQ_CORR, TIME_CORR and the clk_fe
+       words unchanged and sends no transfer, and every lock updates them.
+       ``make bench-b0-bind`` also holds the loop state and ``corr_update`` to
+       steps with lock. The run fails on the A0 RTL and on a copy whose AND
+       takes the previous frame's flag.
    * - R3
      - high
      - Nulling the DC product by comparing the input carrier counter needs a
        different constant for every Dx, which the spares cannot hold.
      - The store is indexed from the DC bin, so the DC product is always at
        s = 14,336 (word 3,584, bank 7, address 0, bits [15:0]).
-     - bound assertion on the store's write port, DC product in word 3,584
-       slot 0 for Dx 3, 8 and 32 (``make bench-bind``, A0 half). The B0 bench
-       is not written yet.
+     - A0: bound assertion on the store's write port, DC product in word
+       3,584 slot 0 for Dx 3, 8 and 32 (``make bench-bind``). B0: bench run
+       ``b0`` at Dx 3, 8 and 32 uses a symbol whose DC product outweighs a
+       weak pilot comb, so the comb's offset is found only when the product is
+       cleared, and ``make bench-b0-bind`` compares every word a bank writes
+       with the products, bits [15:0] of word 3,584 zero. Every A0 run is also
+       checked on the patched sources against the model's B0 results.
    * - R4
      - medium
      - A table load still running when the search starts gives a pattern that
