@@ -1,0 +1,267 @@
+PSYNC integration
+=================
+
+PSYNC is one flat hard block, ``psync``, on IHP SG13G2. It holds 16 SRAM
+macros and 72,335 placed cells (run 010), runs at 120 MHz on ``clk_core`` and
+drives its correction outputs on the 55.296 MHz ``clk_fe``. This note gives
+what the chip needs to place, feed, connect and time the block. Ports and
+their protocols are in the interface description (PSYNC interface, Ports),
+and the floorplan is derived in the specification (PSYNC specification,
+Floorplan).
+
+Figures said to come from the views run were read from the A0 views that
+``make views-a0`` wrote (see Views).
+
+Outline and pins
+----------------
+
+The die is 5,099.52 x 1,281.42 um, a 4:1 strip meant to sit between the FFT
+to the north and the equalizer to the south. The core inside it is
+5,089.92 x 1,273.86 um (PSYNC specification, Floorplan). The outline is
+frozen and is the same in A0 and B0.
+
+Every signal pin is a 0.2 x 0.72 um shape on the die edge. The pins of the
+top and bottom edges stay within the span of the spine, near the middle of
+the strip, so that the FFT and the equalizer reach them on short wires. The
+sides and groups come from the floorplan settings of the layout, and the
+counts, layers and spans from the abstract of the views run.
+
+======  ===========================================  =====  ======  ======================
+edge    ports                                        pins   layer   span (um)
+======  ===========================================  =====  ======  ======================
+top     ``fft_*``, ``bs_*``                          60     Metal4  x 2,558.88 to 2,923.68
+bottom  ``res_*``, ``clk_core``, ``rst_core_n``      29     Metal4  x 2,549.76 to 2,923.68
+left    ``fe_*``, ``clk_fe``, ``rst_fe_n``           51     Metal3  y 177.66 to 255.78
+right   ``cfg_*``, ``scan_*``, ``test_mode``         103    Metal3  y 72.66 to 1,185.66
+======  ===========================================  =====  ======  ======================
+
+``clk_core`` is the westmost pin of the bottom edge (x 2,549.76) and
+``clk_fe`` stands at y 218.82 on the left edge. The abstract has every one of
+the 243 ports of the netlist, with the directions of the netlist.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its
+TopMetal1 straps. The straps are 3.2 um wide and run north to south. They
+alternate VSS and VDD 30 um apart on a 60 um pitch, and further VDD straps
+stand over the band of every SRAM where its ``VDD!`` pins lie (PSYNC
+specification, Floorplan). In the abstract of the views run ``VDD`` has 118
+shapes, 109 of them the full core height of 1,274.71 um and 9 of them 16 um
+long, and ``VSS`` has 85, all full height.
+
+TopMetal2 belongs to the chip, and the block draws nothing on it (run 010,
+TopMetal2 spacing check). The block's grid assumes that the chip's TopMetal2
+grid joins every TopMetal1 strap of both nets by TopVia2. The specification allows 3% static drop on
+each rail. Run 010 measured 0.073% (VDD) and 0.085% (VSS) with all 118 VDD
+and 85 VSS shapes held at the supply, so these figures cover the block's own
+grid only, and the drop of the chip's grid comes on top of them. The block
+took 86.8 mW on the workload run of run 010.
+
+Layers
+------
+
+Inside the block, Metal1 carries the cell rails and pins, Metal2 to Metal5
+carry the signals, Metal5 also holds horizontal supply straps in the south
+band and the north street, and TopMetal1 holds the vertical straps. The
+abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 only. The block is not filled for density,
+and the density rules were not run on it (Run 010: whole sign-off of the final
+layout, What the notes of the run leave out).
+
+Clocks
+------
+
+================  ===========  ==========  ======================================
+clock             period (ns)  frequency   use
+================  ===========  ==========  ======================================
+``clk_core``      8.333        120 MHz     everything but the front-end outputs
+``clk_fe``        18.084       55.296 MHz  ``fe_*`` outputs and chain 15
+both, shift mode  40.0         25 MHz      scan shift
+================  ===========  ==========  ======================================
+
+The two clocks are asynchronous to each other. The constraints take 0.25 ns
+of setup and 0.05 ns of hold uncertainty on every clock and derate cell and
+wire delays by 5% early and late. Run 010 measured a clock latency of
+1.97 ns, a skew of 0.236 ns, a port skew of 0.063 ns and a setup slack of
++0.218 ns (func) and +0.880 ns (shift) at the slow corner. The hold slack was
++0.215 ns at the slow corner and +0.072 ns at the fast one.
+
+The timing models give each clock's tree delay from the port to the
+registers and the shortest period that the block's own paths allow. The
+figures below are at zero input slew, from the views run. ``clk_core`` spans
+about 1 ns between its earliest and latest sinks because the SRAMs are
+clocked early (PSYNC specification, Memories).
+
+======  ==============================  ==============================  ==================
+corner  ``clk_core`` tree, min to max   ``clk_fe`` tree, min to max     minimum period
+======  ==============================  ==============================  ==================
+slow    0.987 to 1.985 ns               0.386 to 0.389 ns               8.115 / 3.085 ns
+typ     0.638 to 1.288 ns               0.248 to 0.251 ns               5.103 / 1.992 ns
+fast    0.448 to 0.895 ns               0.173 to 0.176 ns               3.372 / 1.374 ns
+======  ==============================  ==============================  ==================
+
+The minimum periods are given as ``clk_core`` / ``clk_fe``. At the slow
+corner, 8.115 ns is the 8.333 ns period less the +0.218 ns slack of run 010.
+
+Port budgets
+------------
+
+Each budget is the external delay that the constraints allow outside the
+block, against the clock of the port. The minimum external delay is 0 on
+every port. The budgets count from the mean clock arrival at the block's
+registers, which the written constraints name as a reference register clock
+pin. The constraints drive every input with ``sg13g2_buf_2`` and load the
+``cfg_*`` outputs with 30 fF and the other outputs with 20 fF.
+
+=========================  ======  ==========  ============  ===========  ===========
+ports                      edge    clock       func (ns)     shift (ns)   direction
+=========================  ======  ==========  ============  ===========  ===========
+``fft_*``, ``bs_*``        top     clk_core    3.3           10.0         in and out
+``res_*``                  bottom  clk_core    3.3           10.0         out
+``cfg_*``                  right   clk_core    4.6           10.0         in and out
+``fe_*``                   left    clk_fe      8.1           10.0         out
+``scan_*`` chains 0 to 14  right   clk_core    4.6           10.0         in and out
+``scan_*`` chain 15        right   clk_fe      4.6           10.0         in and out
+=========================  ======  ==========  ============  ===========  ===========
+
+The reset ports have one core period (8.333 ns) of wire to every reset pin
+they reach, with the clock latency ignored, and no removal check, because
+they are asserted asynchronously.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fe_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain, two cycles of its clock after the port rises, so the clock must run
+for the release. The chip must hold each reset low for its minimum length
+(PSYNC interface, Resets).
+
+==============  ====================================  ================================
+reset           minimum length                        what it clears
+==============  ====================================  ================================
+``rst_core_n``  3 ``clk_core`` cycles (25 ns)         every clk_core register except
+                                                      the correction holding register
+``rst_fe_n``    3 ``clk_fe`` cycles (54.3 ns)         the ``fe_*`` outputs and the
+                                                      acknowledge
+==============  ====================================  ================================
+
+No order between the two resets is required. Either can be applied alone,
+and a core reset in the middle of a transfer delivers either the old or the
+new correction words, never a mix (PSYNC interface, Resets). ``fft_ready``
+rises within four ``clk_core`` cycles after ``rst_core_n`` is released, and
+no carrier or configuration word is taken before that.
+
+Scan and test pins
+------------------
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The floorplan check on the
+routed layout (``make signoff``) reports 16 chains, chains 0 to 14 of 595
+``clk_core`` flops each and chain 15 of the 54 ``clk_fe`` flops.
+
+=============  =====  ============================================================
+pin            width  use
+=============  =====  ============================================================
+``scan_en``    1      shift enable, also the test enable of the clock gates
+``test_mode``  1      reset ports in place of the synchronizers
+``scan_in``    16     chain inputs, ``scan_in[15]`` in clk_fe
+``scan_out``   16     chain outputs, ``scan_out[15]`` in clk_fe
+=============  =====  ============================================================
+
+In functional mode the chip must hold ``scan_en`` and ``test_mode`` low, and
+in shift mode both high. Each
+``scan_out`` bit is gated by ``scan_en``, so it reads 0 in functional mode. In
+shift mode both clocks run at 25 MHz and the tester holds both resets high.
+The scan shift through all 16 chains of the final netlist passed in run 010.
+No test patterns ship with the block.
+
+Clock-domain crossing
+---------------------
+
+The only crossing is inside the block. After each loop update the frequency
+and timing correction words go from ``clk_core`` to ``clk_fe`` by a
+four-phase request and acknowledge, each through a two-flop synchronizer
+(PSYNC interface, Correction handshake). The constraints give each crossing
+one core period (8.333 ns) of wire and logic with the clock latency ignored,
+and no hold check. The chip needs no constraint of its own for the crossing,
+but it must time ``clk_core`` and ``clk_fe`` as asynchronous clocks.
+
+The timer leaves these exceptions out of the timing models, because they end
+on the synchronizer inputs. A timing query on the A0 views found no path from
+an input port to those inputs, so no arc of the models depends on them.
+
+SRAMs
+-----
+
+The 14 RM_IHPSG13_1P_512x64_c2_bm_bist and 2 RM_IHPSG13_1P_512x32_c2_bm_bist
+macros have ``A_DLY`` tied to 1, ``A_BM`` to all ones, and ``A_BIST_EN`` with
+the other BIST inputs to 0 (PSYNC specification, Memories). None of their
+pins reach the block's ports, so the chip has no BIST access to them. A core
+reset leaves their contents as they are. Sign-off checked them as the kit's
+black boxes in DRC and LVS (run 010), so the chip's LVS needs the kit's
+views of both macros.
+
+Views
+-----
+
+``make views`` writes the views of both revisions, ``make views-a0`` those of
+A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
+``build/views/b0``. Each reads the routed database and the DEF that the layout
+wrote with it, and ``views-b0`` fails while the B0 database is missing. The
+views are built, not committed, and ``SHA256SUMS`` in each folder lists them.
+With ``make -j6`` the A0 views took 65 s and the B0 views 69 s.
+
+========================  ==============================================================
+file                      contents and how it was made
+========================  ==============================================================
+``psync.gds``             copy of the layout's GDS, with the kit's cell and SRAM layouts
+``psync.lef``             abstract with every port and the TopMetal1 supply pins, and
+                          Metal1 to TopMetal1 blocked over the outline
+``psync.v``               the final netlist, without supply pins and fill cells
+``psync_<corner>.lib``    timing model of the functional mode, one corner a session
+``psync_<corner>.spef``   sign-off's extraction of the DEF, wire capacitance scaled
+``psync_func.sdc``        the functional mode's constraints, as the timer writes them
+``psync_shift.sdc``       the shift mode's constraints, as the timer writes them
+========================  ==============================================================
+
+======  ===========================  ===========================  ===================
+corner  standard cells               SRAMs                        wire capacitance
+======  ===========================  ===========================  ===================
+slow    1.08 V, 125 C                1.08 V, 125 C                1.12 x nominal
+typ     1.20 V, 25 C                 1.20 V, 25 C                 nominal
+fast    1.32 V, -40 C                1.32 V, -55 C                0.88 x nominal
+======  ===========================  ===========================  ===================
+
+The SPEF files come from one extraction of the DEF with the kit's RC rules,
+as sign-off extracts it, and differ only in their capacitance unit. The
+scales of the slow and fast corners are sign-off's, and the typical corner
+takes the nominal extraction. The kit has fast SRAM views at -55 C only.
+
+Each timing model is written in a session that has read only its own
+corner's libraries. In a trial session with the slow and fast libraries
+loaded, the timer wrote the slow corner's minimum period into the fast model.
+The models are written from the functional constraints without the input
+drivers, so that the chip's own drivers, not the block's assumed
+``sg13g2_buf_2``, time the input arcs. The timing of shift mode ships as its
+constraints only, for flat timing with the netlist and the SPEF files.
+
+The written constraints are flat. They name the reference register of the
+port budgets and the slow library's ``sg13g2_buf_2`` as the input driver, and
+they carry no comments. The reasons for the exceptions are those given above
+under Port budgets and Clock-domain crossing.
+
+The views are checked as they are written. The extraction fails if a SPEF
+file lacks any signal net of the design, and each timing model's session
+fails if a driver is left without wires. A last session in OpenROAD then
+reads the views back. It fails if the abstract lacks a port or a supply pin
+on TopMetal1, if a pin is off the outline or has the wrong direction, if a
+model lacks a port or its mean clock-to-output does not fall from slow to
+typical to fast, or if a mode's constraints lack its clock period, its
+``scan_en`` value or the input drivers. In the views run every SPEF file held
+all 71,117 signal nets, and the mean clock-to-output was 2.154 ns (slow),
+1.345 ns (typ) and 0.893 ns (fast) over 222 arcs.
+
+The B0 views come from the B0 database by the same steps. Its abstract came
+out byte for byte equal to A0's in the views run, since B0 changes only metal
+and vias inside the outline, and its cell name is also ``psync``.
