@@ -163,9 +163,9 @@ switch -- $view {
     read_corner $view
     read_db $::env(VIEW_DATABASE)
 
-    # The model is written without input drivers, since write_timing_model counts the
-    # clock port's driving cell into every arc. The wires are read again after the
-    # constraints, because a load set after them is timed wrongly until then.
+    # The model is written without the constraints' input drivers, so that the chip's own
+    # drivers time its input arcs. The wires are read again after the constraints,
+    # because a load set after them is timed wrongly until then.
     set spef $views/${design}_$view.spef
     read_spef $spef
     read_mode func $::env(VIEW_SDC)
@@ -204,8 +204,9 @@ switch -- $view {
 
     # abstract: every port on the outline, supplies on TopMetal1
     set master [[ord::get_db] findMaster $design]
-    set width [expr {[$master getWidth] / 1000.0}]
-    set height [expr {[$master getHeight] / 1000.0}]
+    set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set width [expr {[$master getWidth] / double($microns)}]
+    set height [expr {[$master getHeight] / double($microns)}]
     set sides {}
     set missing {}
     set wrong {}
