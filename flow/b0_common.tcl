@@ -72,6 +72,17 @@ proc spares_of {master_name} {
   return $found
 }
 
+proc midpoint {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
 proc distance {inst x y} {
   lassign [centre $inst] cx cy
   expr {abs($cx - $x) + abs($cy - $y)}

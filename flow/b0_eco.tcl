@@ -67,17 +67,6 @@ proc driver {net} {
   error "b0: net [$net getName] has no cell driver"
 }
 
-proc midpoint {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [centre $inst] cx cy
-    set x [expr {$x + $cx}]
-    set y [expr {$y + $cy}]
-  }
-  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-}
-
 global_route -start_incremental
 
 # change two: loop_step = loop_gate_enable & result_lock, into the clock gate and corr_update
@@ -122,7 +111,6 @@ set decode {
 }
 set signals {}
 foreach net $index_nets bit {0 1 2 3 4 5 6 7 8 9 10 11 12} { dict set signals index$bit $net }
-set decode_gates {}
 foreach {term master_name pins} $decode {
   set inputs [lmap {pin signal} $pins { driver [dict get $signals $signal] }]
   set gate [take_spare $master_name {*}[midpoint $inputs]]
@@ -130,7 +118,6 @@ foreach {term master_name pins} $decode {
   dict for {pin signal} $pins { attach $gate $pin [dict get $signals $signal] }
   attach $gate Y $out
   dict set signals term$term $out
-  lappend decode_gates $gate
 }
 
 # The match drives all 16 selects, twice the fanout limit, so two AND gates each take

@@ -115,17 +115,6 @@ proc nearest {label x y} {
   }
 }
 
-proc midpoint {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [centre $inst] cx cy
-    set x [expr {$x + $cx}]
-    set y [expr {$y + $cy}]
-  }
-  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-}
-
 puts $out "\nDistances are Manhattan, between cell centres, in um."
 nearest "wr_index\[12:0\]" {*}[midpoint [index_flops]]
 nearest "bus_data\[7:0\]" {*}[midpoint [lrange [store_flops] 0 7]]
