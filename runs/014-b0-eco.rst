@@ -106,7 +106,8 @@ clusters, and net4705. The stage writes them to
 ``build/psync_b0/reports/b0_touched_nets.txt``, and the sign-off configuration
 of B0 excepts exactly these nets in its frozen layers. Antenna repair in the
 router put one jumper on a touched net, and ``check_antennas`` found no
-violation. Wire length grew from 5,509,490 um to 5,517,752 um.
+violation. The signal wire grew by about 8.3 mm, to 5,517,752 um (5,509,490 um in
+run 010).
 
 Sign-off checks
 ---------------
