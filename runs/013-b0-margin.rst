@@ -19,7 +19,8 @@ func mode:
   signoff run signoff/psync.toml --only timing --out build/h_eco/so-a0-timing
   make b0-margin MARGIN_DB=build/psync/final.odb \
     MARGIN_SPEF_SLOW=build/h_eco/so-a0-timing/parasitics/slow_1p08V_125C.spef \
-    MARGIN_SPEF_FAST=build/h_eco/so-a0-timing/parasitics/fast_1p32V_m40C.spef
+    MARGIN_SPEF_FAST=build/h_eco/so-a0-timing/parasitics/fast_1p32V_m40C.spef \
+    MARGIN_REPORT=build/h_eco/a0_margin.rpt
 
 The sign-off run passed slack, electrical, parasitics and corners, with a worst
 setup slack of +0.218 ns and a worst hold slack of +0.072 ns over the whole
