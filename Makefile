@@ -11,6 +11,19 @@ export BUILD NETLIST SDC OPENROAD
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# Content stamps. A stage depends on the stamp of its committed inputs, which is
+# rewritten only when their contents change, so a new checkout with its build folder
+# restored reruns only the stages whose inputs differ. Build products still go by date.
+.PHONY: FORCE
+stamp = $(BUILD)/stamps/$(1).sha256
+define stamp_rule
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
 
 -include tools/synth.mk
 include tools/pnr.mk
@@ -37,30 +50,38 @@ final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
 # Each stage reads the database of the one before it, so a change reruns the flow from
-# the stage that it touches.
-$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+# the stage whose inputs it touches.
+$(eval $(call stamp_rule,floorplan,$(SDC) $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(BUILD)/floorplan.odb: $(NETLIST) $(call stamp,floorplan)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl
+$(eval $(call stamp_rule,place,$(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl))
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(call stamp,place)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(SETUP) flow/settings/place.tcl flow/settings/cts.tcl flow/cts.tcl flow/common.tcl
+$(eval $(call stamp_rule,cts,$(SETUP) flow/settings/place.tcl flow/settings/cts.tcl flow/cts.tcl flow/common.tcl))
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamp,cts)
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SETUP) flow/settings/route.tcl flow/grt.tcl
+$(eval $(call stamp_rule,grt,$(SETUP) flow/settings/route.tcl flow/grt.tcl))
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamp,grt)
 	$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(SETUP) flow/settings/route.tcl flow/route.tcl flow/common.tcl flow/extract.tcl
+$(eval $(call stamp_rule,route,$(SETUP) flow/settings/route.tcl flow/route.tcl flow/common.tcl flow/extract.tcl))
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(call stamp,route)
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SETUP) flow/settings/route.tcl flow/eco.tcl flow/common.tcl flow/extract.tcl
+$(eval $(call stamp_rule,eco,$(SETUP) flow/settings/route.tcl flow/eco.tcl flow/common.tcl flow/extract.tcl))
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(call stamp,eco)
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
-$(BUILD)/final.def: $(BUILD)/eco.odb $(SETUP) flow/final.tcl
+$(eval $(call stamp_rule,final,$(SETUP) flow/final.tcl))
+$(BUILD)/final.def: $(BUILD)/eco.odb $(call stamp,final)
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+$(eval $(call stamp_rule,gds,flow/merge_gds.py))
+$(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,gds)
 	python3 flow/merge_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Routed timing as sign-off reads it, by mode and corner, reported only. TIMING_DB can
