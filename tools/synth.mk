@@ -12,8 +12,16 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 synth: $(SYNTH_DIR)/psync.v
 
+# Synthesis reruns when the sources, their list, LANES, the constraints or this script
+# change in content, not in date. The stamp lies beside the folder, which each run empties.
+SYNTH_STAMP := $(SYNTH_DIR).sha256
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(RTL_FILES) $(LANES)"; sha256sum $(RTL_FILES) constraints/psync.sdc tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+
 # Without LANES the parameter of the RTL stands.
-$(SYNTH_DIR)/psync.v: $(DESIGN_JSON) $(RTL_FILES) constraints/psync.sdc tools/synth.tcl
+$(SYNTH_DIR)/psync.v: $(SYNTH_STAMP)
 	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
