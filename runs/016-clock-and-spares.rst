@@ -11,6 +11,8 @@ the sign-off's parasitics and so runs after the sign-off.
 
 Both were run on ``build/psync/final.def`` with the parasitics that the whole
 sign-off run of that layout extracted into ``build/signoff/psync/parasitics``.
+The sign-off's own copy of the layout is the same DEF byte for byte, and the
+clock report run again after the sign-off had ended gave the same figures.
 
 Clock arrivals
 --------------
