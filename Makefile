@@ -103,24 +103,56 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-off on the final layout, then the project's own checks: the
-# floorplan, scan and spare rules on the routed layout, the bound assertions,
-# the scan shift through every chain, the four-state reset check of the RTL
-# and of the final netlist, and TopMetal2 spacing on the GDS. Every step runs,
-# and the target fails if any of them fails.
+# The whole sign-off of A0 and then of B0, and beside them the project's own
+# checks of both revisions: the floorplan, scan and spare rules on the routed
+# layout, the bound assertions, the scan shift through every chain, the
+# four-state reset check of the RTL and of the final netlist, TopMetal2
+# spacing, the complete equivalence proof of the final netlist, and for B0 the
+# layer XOR against A0 with its probe. The clock arrivals read each sign-off's
+# parasitics, so they follow it. Every step runs and keeps its log in
+# STEP_DIR, and the target fails if any step failed or left no status.
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
-	status=0; \
-	signoff run signoff/psync.toml --out $(SIGNOFF_OUT) || status=1; \
-	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
-		2>&1 | tee $(BUILD)/logs/check_final.log || status=1; \
-	$(MAKE) --no-print-directory bench-bind || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final.v || status=1; \
-	python3 scripts/tm2_spacing.py $(BUILD)/final.gds || status=1; \
-	exit $$status
+SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
+STEP_DIR ?= build/signoff/steps
+export STEP_DIR
+STEP := scripts/run_step.sh
+OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks
+SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
+	b0-floorplan b0-bind b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe
+
+.PHONY: signoff signoff-runs signoff-checks
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources
+	rm -rf $(STEP_DIR)
+	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
+	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
+
+signoff-runs:
+	$(STEP) a0-signoff signoff run signoff/psync.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(STEP) a0-clocks env CLOCK_DEF=$(BUILD)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+		CLOCK_OUT=$(BUILD)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) b0-signoff signoff run signoff/psync_b0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_B0)
+	$(STEP) b0-clocks env CLOCK_DEF=$(B0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_B0)/parasitics \
+		CLOCK_OUT=$(B0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
+
+signoff-checks:
+	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) a0-bind $(MAKE) --no-print-directory bench-bind
+	$(STEP) a0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
+	$(STEP) a0-xcheck-rtl $(MAKE) --no-print-directory xcheck
+	$(STEP) a0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final.v
+	$(STEP) a0-tm2 python3 scripts/tm2_spacing.py $(BUILD)/final.gds
+	$(STEP) a0-equiv $(MAKE) --no-print-directory equiv-final EQ_FINAL=$(BUILD)/final.v
+	$(STEP) b0-floorplan env CHECK_DEF=$(B0_LAYOUT)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) b0-bind $(MAKE) --no-print-directory bench-b0-bind
+	$(STEP) b0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(B0_LAYOUT)/final.v SIM_DIR=build/sim_b0_scan
+	$(STEP) b0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(B0_JSON) SIM_DIR=build/sim_b0_xcheck
+	$(STEP) b0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(B0_LAYOUT)/final.v SIM_DIR=build/sim_b0_xcheck
+	$(STEP) b0-tm2 python3 scripts/tm2_spacing.py $(B0_LAYOUT)/final.gds
+	$(STEP) b0-equiv $(MAKE) --no-print-directory equiv-final-b0
+	$(STEP) b0-xor $(MAKE) --no-print-directory b0-xor
+	$(STEP) b0-xor-probe $(MAKE) --no-print-directory b0-xor-probe
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off
+# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,9 +35,13 @@ step() {
 
 # a partial sign-off run passes only with its own verdict line
 signoff_partial() {
-  local log=$1
-  shift
-  signoff run signoff/psync.toml "$@" > "$log" 2>&1
+  signoff_partial_of signoff/psync.toml "$@"
+}
+
+signoff_partial_of() {
+  local config=$1 log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
@@ -66,7 +70,7 @@ floorplan_check() {
 }
 
 equivalence() {
-  make equiv-scan EQ_NETLIST=build/psync/place.v
+  make equiv-final EQ_FINAL=build/psync/place.v EQ_FINAL_JOB=placed
 }
 
 early_signoff() {
@@ -75,6 +79,25 @@ early_signoff() {
 
 bound_assertions() {
   make bench-bind
+}
+
+mutant_proofs() {
+  python3 tests/formal/mutant_proofs.py --out "$out/formal"
+}
+
+b0_function_checks() {
+  make b0-runs b0-sources &&
+    signoff_partial_of signoff/psync_b0.toml "$out/b0.verdict" --only lock,design,bench --out "$out/signoff-b0"
+}
+
+b0_early_signoff() {
+  make b0-synth &&
+    signoff_partial_of signoff/psync_b0.toml "$out/b0-early.verdict" --early build/psync_b0/synth/psync.v \
+      --out "$out/signoff-b0-early"
+}
+
+b0_bound_assertions() {
+  make bench-b0-bind B0_SIM_DIR=build/ci/sim_b0
 }
 
 step model model_check
@@ -93,6 +116,10 @@ else
   done
 fi
 step bind bound_assertions
+step proofs mutant_proofs
+step b0 b0_function_checks
+step b0-early b0_early_signoff
+step b0-bind b0_bound_assertions
 
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"
