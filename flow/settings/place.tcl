@@ -16,10 +16,14 @@ set spare_small {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1}
 set spare_full {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1
                 sg13g2_and2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1}
 set spare_pitch 120.0
-set spare_lane_every 4
+set spare_lane_every 2
 set spare_reach 70.0
-set spare_anchors {u_store?bus_data* u_store?bus_write* u_loop?*}
-set spare_anchor_margin 40.0
+# Full clusters also stand at the flops that the B0 changes rewire: slot 0 of the
+# write-data register and the loop's step enable. Each pattern gets its
+# own box, so that the spine and the east region stay below the lanes' density.
+set spare_anchors [list u_loop.loop_gate_enable*]
+for {set bit 0} {$bit < 16} {incr bit} { lappend spare_anchors "u_store.bus_data??${bit}??\$*" }
+set spare_anchor_margin 60.0
 
 # ports and repairs
 set port_buffer sg13g2_buf_2
