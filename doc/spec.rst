@@ -484,10 +484,12 @@ A0 carries spare clusters of about 2% of the standard-cell area, placed after
 the first global placement on a grid over every row area, channels and the
 north street included, so that every standard cell lies within 75 um (between
 cell centres, on the routed layout) of a cluster. Small clusters (NAND2, NOR2,
-INV, MUX2) serve the channels and the street; full clusters (adding AND2, XOR2,
-A21OI and a scan flop on clk_core) go among the lanes, where they are densest,
-and around the write-data register and the loop filter. Their inputs are tied,
-and they are part of A0's timing and LVS.
+INV, MUX2) serve the channels and the street. Full clusters (adding AND2, XOR2,
+A21OI and a scan flop on clk_core) stand on every other lane-band point of the
+even grid rows, where they are densest, and beside slot 0 of the write-data
+register and the loop's step enable. The routed-layout check fails unless the
+full clusters' share of the row area is highest in the lane band. Their inputs
+are tied, and they are part of A0's timing and LVS.
 
 B0 respin
 ---------
@@ -496,11 +498,15 @@ B0 changes only metal and vias, and adds no flop and no cell.
 
 Change one nulls the product formed on the DC carrier before it is stored.
 Since that product is always at s = 14,336, the change compares the store's
-write word index with 3,584 and clears bits [15:0] of that word, about 35
-spare gates beside the write-data register, whatever the structure's Dx.
+write word index with 3,584 and clears bits [15:0] of that word at the
+write-data register's input, whatever the structure's Dx. It takes 29 spare
+cells: an 11-gate decode of ``wr_index``, two AND gates that each drive eight
+selects, and 16 MUX2 whose tied-low A1 input clears the bit.
 
-Change two ANDs the loop filter's clock-gate enable with the lock flag, so a
-frame that did not lock leaves the loop state alone. The lock register is
+Change two ANDs the loop filter's clock-gate enable with the lock flag, in one
+spare AND2, so a frame that did not lock leaves the loop state alone and sends
+no correction (``corr_update`` takes the same AND). The scan chain keeps the
+enable flop's own output. The lock register is
 clocked outside the loop filter's gated group and loads with ``res_offset`` at
 R+11, and the loop's enable pulses only after ``res_timing_valid``, so the
 AND sees the current frame's flag.
