@@ -16,14 +16,14 @@ except = [
   "b0_*", "_2047_", "_2048_", "_2049_", "_2050_", "_2051_", "_2052_", "_2053_", "_2054_",
   "_2055_", "_2056_", "_2057_", "_2058_", "_2059_", "_2075_", "_2076_", "_2077_", "_2078_",
   "_2079_", "_2080_", "_2081_", "_2082_", "_2083_", "_2084_", "_2085_", "_2086_", "_2087_",
-  "_2088_", "_2089_", "_2090_", "net4619", "net4705", "spare_177_low", "spare_186_low",
+  "_2088_", "_2089_", "_2090_", "_4231_", "net4619", "spare_177_low", "spare_186_low",
   "spare_187_low", "spare_188_low", "spare_189_low", "spare_190_low", "spare_195_low",
   "spare_204_low", "spare_205_low", "spare_206_low", "spare_207_low", "spare_208_low",
   "spare_216_low", "spare_217_low", "spare_218_low", "spare_219_low", "spare_220_low",
-  "spare_235_low", "spare_236_low", "spare_468_low", "spare_477_low",
+  "spare_235_low", "spare_236_low", "spare_468_low", "spare_477_low", "u_diff._00932_",
   "u_loop.loop_gate_enable"
 ]
-reason = "the nets of the two B0 changes: the outputs of the spares (b0_*), the 13 wr_index nets, the 16 write-data nets, loop_gate_enable and the lock flag (net4619), which now also feed spares, the tie nets of the 21 clusters whose spares were taken, and net4705, which the router moved off the pins of spare_195_and2_1"
+reason = "the nets of the two B0 changes: the outputs of the spares (b0_*), the 13 wr_index nets, the 16 write-data nets, loop_gate_enable and the lock flag (net4619), which now also feed spares, the tie nets of the 21 clusters whose spares were taken, and _4231_ and u_diff._00932_, whose wires cross the pins of a used spare on Metal2 or below and are routed again"
 
 # a metal-only change
 [[goal]]
