@@ -162,3 +162,94 @@ or does not pass yet, the row says so.
      - All 32,768 bins in ascending frequency, bins 0 and 1 with
        ``fft_sos``, DC at bin 16,384.
      - every bench run (the model builds the stream this way)
+
+Reading of the A0 layout
+------------------------
+
+A later reading of the first signed-off layout (the layout picture, the run
+records, the constraints, the flow, the floorplan and spare settings and the
+bench notes) gave the findings F1 to F7. Nothing was run for the reading
+itself. Each row gives the fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - Seven mutants survived the sign-off's mutant check. Bit 4 of a product
+       sat below every product shift that the runs used, the loop
+       integrator's limit was never reached, and three never-reset flops and
+       the capture-end term were left unproved.
+     - New bench runs ``shifts`` and ``loop_limits``, a lane-sum bound check,
+       and formal proofs of four survivors in ``tests/formal/mutant_proofs.py``
+       (with ``test_mode`` held low).
+     - sign-off mutants 27 of 30 all and 17 of 20 control, ``make
+       bench-bind``, the proofs in CI. The integrator limit is caught only by
+       the long ``loop_limits`` form, run by hand (``tb/README.rst``).
+   * - F2
+     - medium
+     - The specification has full spare clusters densest among the lanes, and
+       no figure showed it. On the first layout they held 0.19% of the lane
+       band's rows against 0.71% in the spine and 0.54% in the east region
+       (run 016).
+     - Full clusters on every other lane-band point of the even grid rows,
+       and beside slot 0 of the write-data register and the loop's step
+       enable only. The routed-layout check reports the spares by region and
+       fails unless the lane band's full-cluster share is the highest.
+     - ``make signoff`` floorplan steps of A0 and B0 (run 017); the rule was
+       seen to fail on a DEF whose lane-band full clusters were moved to the
+       north street (run 016)
+   * - F3
+     - high
+     - The flow read +0.422 ns of setup where sign-off read +0.011 ns (run
+       009), so a B0 repair judged by the flow could have missed.
+     - The flow extracted with the platform's 2 ohm vias instead of the LEF's
+       20, read one nominal extraction for both corners and read the
+       constraints before the wires. Routed timing now extracts as sign-off
+       does, one SPEF a corner, and reads the constraints on those wires.
+     - run 012: the eight worst slacks (setup and hold, func and shift, slow
+       and fast) within 18 ps of sign-off's
+   * - F4
+     - medium
+     - Sign-off's skew and insertion figures leave out the SRAM clock pins,
+       which the plan clocks early only.
+     - ``scripts/clock_report.tcl`` reports the arrivals at the flops, the 16
+       SRAM clock pins and the port registers in both modes at both corners
+       on sign-off's parasitics, and fails on a missing or unread report.
+     - run 016 (every SRAM clocked 0.42 ns at slow and 0.16 ns at fast before
+       the earliest flop); clock steps of ``make signoff`` (run 017)
+   * - F5
+     - high
+     - Sign-off's rtl check rests 103 of 31,153 points (the ``res_timing``
+       bits behind the phase estimator's multiplier) on random cycles, and B0
+       must be proved equal to its patched RTL.
+     - ``make equiv-final`` and ``make equiv-final-b0`` prove the final
+       netlists against their RTL and fail on any point left open.
+     - run 015: 4,465 of 4,465 points proved for A0 and B0, and failures on
+       the wrong RTL and on one flipped multiplier gate; equivalence steps of
+       ``make signoff`` (run 017)
+   * - F6
+     - medium
+     - The B0 changes add gates and wire to paths whose A0 slack was not
+       known.
+     - None needed. The changed paths keep at least 7.0 ns of setup room and
+       0.155 ns of hold room, and the spares of each change lie within
+       reach. The frame copies in the east region add repeaters on the spine
+       paths but do not set the block's worst path, so they stay.
+     - run 013 (slack and spares by path), run 012 (frame copies), run 014
+       (B0 timing before and after)
+   * - F7
+     - low
+     - The Makefile reran a stage when its inputs' dates changed, so a new
+       checkout with the build folder restored rebuilt everything.
+     - Each stage depends on a stamp of its committed inputs' hashes, which is
+       rewritten only when they change.
+     - checked at the commit that added it: touching every flow script reran
+       nothing, and a comment added to the final stage's script reran only
+       that stage and the GDS
