@@ -1,6 +1,11 @@
 Run 013: slack on the B0 paths in A0, before the ECO
 ====================================================
 
+These figures are of the first A0 layout (run 010). Run 017 rebuilt A0 with
+the spare clusters moved for the density rule, and B0's ECO then read +0.134
+ns of setup and +0.087 ns of hold over the whole block (sign-off slack, run
+017 and its quick check before it).
+
 B0 adds logic on two groups of paths of the routed A0 layout. The DC product is
 cleared in the store's write register, so the 13 wr_index bits of u_diff reach
 bus_data[15:0] of u_store through a decoder and a mux per bit. The loop filter's

@@ -1,6 +1,11 @@
 Run 014: the B0 metal-only ECO
 ==============================
 
+This record is of the ECO on the first A0 layout (run 010). On the layout of
+run 017, with the spare clusters moved, the same stage took the same 30 spares
+from the same clusters and touched 84 nets; the freed neighbours are
+``_4231_`` and ``u_diff._00932_`` in place of ``net4705``.
+
 B0 is A0's routed layout with two logic changes made from spare cells and new
 wires, and nothing else moved. ``make b0`` runs ``flow/b0_eco.tcl`` on A0's
 final database and writes ``final.odb``, ``final.def``, ``final.v`` and

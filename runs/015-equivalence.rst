@@ -1,6 +1,9 @@
 Run 015: equivalence of the final netlists
 ==========================================
 
+The proofs were run on the netlists of the first A0 layout (run 010) and its
+B0. ``make signoff`` repeats both on the layout of run 017.
+
 The equivalence checker now proves the routed netlist of each revision equal
 to its RTL, at every compare point. ``make equiv-final`` takes A0's final
 netlist (``build/psync/final.v``, with scan, spares, clock tree, hold buffers

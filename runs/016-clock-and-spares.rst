@@ -1,6 +1,10 @@
 Run 016: clock arrivals and spare density on the final layout
 ==============================================================
 
+These figures are of the first A0 layout (run 010). The spare-density miss
+found here led to the new spare placement of run 017, whose floorplan step
+reports the regions again.
+
 Two figures of the final layout had no report of our own. The sign-off's skew
 and insertion figures count the registers only, not the SRAM clock pins, and
 no check showed that full spare clusters are densest among the lanes, as the
