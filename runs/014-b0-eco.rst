@@ -2,9 +2,11 @@ Run 014: the B0 metal-only ECO
 ==============================
 
 This record is of the ECO on the first A0 layout (run 010). On the layout of
-run 017, with the spare clusters moved, the same stage took the same 30 spares
-from the same clusters and touched 84 nets; the freed neighbours are
-``_4231_`` and ``u_diff._00932_`` in place of ``net4705``.
+run 017, with the spare clusters moved, the same stage took 30 spares of the
+same kinds, one AND2 from another cluster (``spare_189_and2_1`` in place of
+``spare_207_and2_1``) and the rest from the same clusters, whose cells now
+stand a few um from their old places. It touched 84 nets, and the freed
+neighbours are ``_4231_`` and ``u_diff._00932_`` in place of ``net4705``.
 
 B0 is A0's routed layout with two logic changes made from spare cells and new
 wires, and nothing else moved. ``make b0`` runs ``flow/b0_eco.tcl`` on A0's
