@@ -2,15 +2,16 @@ PSYNC integration
 =================
 
 PSYNC is one flat hard block, ``psync``, on IHP SG13G2. It holds 16 SRAM
-macros and 72,335 placed cells (run 010), runs at 120 MHz on ``clk_core`` and
+macros and 72,112 placed cells (run 017), runs at 120 MHz on ``clk_core`` and
 drives its correction outputs on the 55.296 MHz ``clk_fe``. This note gives
 what the chip needs to place, feed, connect and time the block. Ports and
 their protocols are in the interface description (PSYNC interface, Ports),
 and the floorplan is derived in the specification (PSYNC specification,
 Floorplan).
 
-Figures said to come from the views run were read from the A0 views that
-``make views-a0`` wrote (see Views).
+Sign-off figures come from the release sign-off of A0 (run 017). Figures
+said to come from the views run were read from the views that ``make views``
+wrote of the release layouts of A0 and B0 (see Views).
 
 Outline and pins
 ----------------
@@ -50,13 +51,13 @@ specification, Floorplan). In the abstract of the views run ``VDD`` has 118
 shapes, 109 of them the full core height of 1,274.71 um and 9 of them 16 um
 long, and ``VSS`` has 85, all full height.
 
-TopMetal2 belongs to the chip, and the block draws nothing on it (run 010,
+TopMetal2 belongs to the chip, and the block draws nothing on it (run 017,
 TopMetal2 spacing check). The block's grid assumes that the chip's TopMetal2
 grid joins every TopMetal1 strap of both nets by TopVia2. The specification allows 3% static drop on
-each rail. Run 010 measured 0.073% (VDD) and 0.085% (VSS) with all 118 VDD
+each rail. Run 017 measured 0.090% (VDD) and 0.084% (VSS) with all 118 VDD
 and 85 VSS shapes held at the supply, so these figures cover the block's own
 grid only, and the drop of the chip's grid comes on top of them. The block
-took 86.8 mW on the workload run of run 010.
+took 87.5 mW on the workload run of run 017.
 
 Layers
 ------
@@ -66,8 +67,7 @@ carry the signals, Metal5 also holds horizontal supply straps in the south
 band and the north street, and TopMetal1 holds the vertical straps. The
 abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
 routes over the block on TopMetal2 only. The block is not filled for density,
-and the density rules were not run on it (Run 010: whole sign-off of the final
-layout, What the notes of the run leave out).
+and the DRC of run 017 did not check the density rules.
 
 Clocks
 ------
@@ -82,27 +82,29 @@ both, shift mode  40.0         25 MHz      scan shift
 
 The two clocks are asynchronous to each other. The constraints take 0.25 ns
 of setup and 0.05 ns of hold uncertainty on every clock and derate cell and
-wire delays by 5% early and late. Run 010 measured a clock latency of
-1.97 ns, a skew of 0.236 ns, a port skew of 0.063 ns and a setup slack of
-+0.218 ns (func) and +0.880 ns (shift) at the slow corner. The hold slack was
-+0.215 ns at the slow corner and +0.072 ns at the fast one.
+wire delays by 5% early and late. Run 017 measured a clock latency of
+2.04 ns, a skew of 0.246 ns, a port skew of 0.062 ns and a setup slack of
++0.134 ns (func) and +1.525 ns (shift) at the slow corner. The hold slack was
++0.253 ns at the slow corner and +0.087 ns at the fast one.
 
 The timing models give each clock's tree delay from the port to the
 registers and the shortest period that the block's own paths allow. The
-figures below are at zero input slew, from the views run. ``clk_core`` spans
-about 1 ns between its earliest and latest sinks because the SRAMs are
-clocked early (PSYNC specification, Memories).
+figures below are for a rising clock at zero input slew, from the views run,
+and A0 and B0 give the same figures. ``clk_core`` spans about 1 ns between
+its earliest and latest sinks because the SRAMs are clocked early (PSYNC
+specification, Memories).
 
 ======  ==============================  ==============================  ==================
 corner  ``clk_core`` tree, min to max   ``clk_fe`` tree, min to max     minimum period
 ======  ==============================  ==============================  ==================
-slow    0.987 to 1.985 ns               0.386 to 0.389 ns               8.115 / 3.085 ns
-typ     0.638 to 1.288 ns               0.248 to 0.251 ns               5.103 / 1.992 ns
-fast    0.448 to 0.895 ns               0.173 to 0.176 ns               3.372 / 1.374 ns
+slow    1.104 to 2.119 ns               0.383 to 0.390 ns               8.201 / 3.097 ns
+typ     0.721 to 1.354 ns               0.245 to 0.252 ns               5.054 / 1.998 ns
+fast    0.504 to 0.930 ns               0.169 to 0.177 ns               3.302 / 1.375 ns
 ======  ==============================  ==============================  ==================
 
 The minimum periods are given as ``clk_core`` / ``clk_fe``. At the slow
-corner, 8.115 ns is the 8.333 ns period less the +0.218 ns slack of run 010.
+corner, the 8.333 ns period less the +0.134 ns slack of run 017 is 8.199 ns,
+within 0.002 ns of the model's 8.201 ns.
 
 Port budgets
 ------------
@@ -157,8 +159,8 @@ Scan and test pins
 ------------------
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The floorplan check on the
-routed layout (``make signoff``) reports 16 chains, chains 0 to 14 of 595
-``clk_core`` flops each and chain 15 of the 54 ``clk_fe`` flops.
+routed layout (``make signoff``, run 017) reports 16 chains, chains 0 to 14 of
+594 ``clk_core`` flops each and chain 15 of the 54 ``clk_fe`` flops.
 
 =============  =====  ============================================================
 pin            width  use
@@ -173,7 +175,7 @@ In functional mode the chip must hold ``scan_en`` and ``test_mode`` low, and
 in shift mode both high. Each
 ``scan_out`` bit is gated by ``scan_en``, so it reads 0 in functional mode. In
 shift mode both clocks run at 25 MHz and the tester holds both resets high.
-The scan shift through all 16 chains of the final netlist passed in run 010.
+The scan shift through all 16 chains of the final netlist passed in run 017.
 No test patterns ship with the block.
 
 Clock-domain crossing
@@ -188,8 +190,9 @@ and no hold check. The chip needs no constraint of its own for the crossing,
 but it must time ``clk_core`` and ``clk_fe`` as asynchronous clocks.
 
 The timer leaves these exceptions out of the timing models, because they end
-on the synchronizer inputs. A timing query on the A0 views found no path from
-an input port to those inputs, so no arc of the models depends on them.
+on the synchronizer inputs. A timing query on the views of the release layout
+found no path from an input port to those inputs in A0 or B0, so no arc of the
+models depends on them.
 
 SRAMs
 -----
@@ -199,7 +202,7 @@ macros have ``A_DLY`` tied to 1, ``A_BM`` to all ones, and ``A_BIST_EN`` with
 the other BIST inputs to 0 (PSYNC specification, Memories). None of their
 pins reach the block's ports, so the chip has no BIST access to them. A core
 reset leaves their contents as they are. Sign-off checked them as the kit's
-black boxes in DRC and LVS (run 010), so the chip's LVS needs the kit's
+black boxes in DRC and LVS (run 017), so the chip's LVS needs the kit's
 views of both macros.
 
 Views
@@ -210,7 +213,7 @@ A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
 ``build/views/b0``. Each reads the routed database and the DEF that the layout
 wrote with it, and ``views-b0`` fails while the B0 database is missing. The
 views are built, not committed, and ``SHA256SUMS`` in each folder lists them.
-With ``make -j6`` the A0 views took 65 s and the B0 views 69 s.
+With ``make -j3 views`` the views of both revisions took 85 s.
 
 ========================  ==============================================================
 file                      contents and how it was made
@@ -258,9 +261,10 @@ reads the views back. It fails if the abstract lacks a port or a supply pin
 on TopMetal1, if a pin is off the outline or has the wrong direction, if a
 model lacks a port or its mean clock-to-output does not fall from slow to
 typical to fast, or if a mode's constraints lack its clock period, its
-``scan_en`` value or the input drivers. In the views run every SPEF file held
-all 71,117 signal nets, and the mean clock-to-output was 2.154 ns (slow),
-1.345 ns (typ) and 0.893 ns (fast) over 222 arcs.
+``scan_en`` value or the input drivers. In the views run every A0 SPEF file
+held all 70,939 signal nets (70,969 in B0), and the mean clock-to-output was
+2.232 ns (slow), 1.391 ns (typ) and 0.919 ns (fast) over 222 arcs in both
+revisions.
 
 The B0 views come from the B0 database by the same steps. Its abstract came
 out byte for byte equal to A0's in the views run, since B0 changes only metal
