@@ -1,17 +1,33 @@
 name,figure,value
 psync,bench_search_cycles,54341
 psync,bench_search_passes,8
-psync,cell_area_um2,1.15948e+06
+psync,cell_area_um2,1.1576e+06
 psync,core_area_um2,6.48385e+06
 psync,die_area_um2,6.53463e+06
 psync,excepted_endpoints,17948
 psync,exceptions,10
-psync,hold_slack_ns,0.072293
+psync,hold_slack_ns,0.086801
 psync,max_delays_ns,8.333
 psync,period_ns,8.333
-psync,power_mw,86.8217
+psync,power_mw,87.4791
 psync,search_cycles_six_passes,40755.8
-psync,setup_slack_ns,0.218054
+psync,setup_slack_ns,0.133933
 psync,synth_cells,53710
-psync,timed_endpoints,56106
-psync,wire_length_um,5.50949e+06
+psync,timed_endpoints,56076
+psync,wire_length_um,5.50932e+06
+psync_b0,bench_search_cycles,54341
+psync_b0,bench_search_passes,8
+psync_b0,cell_area_um2,1.1576e+06
+psync_b0,core_area_um2,6.48385e+06
+psync_b0,die_area_um2,6.53463e+06
+psync_b0,excepted_endpoints,17948
+psync_b0,exceptions,10
+psync_b0,hold_slack_ns,0.086801
+psync_b0,max_delays_ns,8.333
+psync_b0,period_ns,8.333
+psync_b0,power_mw,87.4825
+psync_b0,search_cycles_six_passes,40755.8
+psync_b0,setup_slack_ns,0.133884
+psync_b0,synth_cells,53642
+psync_b0,timed_endpoints,56076
+psync_b0,wire_length_um,5.51755e+06

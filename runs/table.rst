@@ -25,7 +25,18 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 008   routed, ECO (build/psync)    +0.400     0.00       +0.174/+0.080  0          0          3,420,355 um2 (53%)
 009   sign-off of run 008          +0.218     0.00       +0.215/+0.072  --         see 009    3,420,355 um2 (53%)
 010   whole sign-off, PASS         +0.218     0.00       +0.215/+0.072  --         0          3,420,355 um2 (53%)
+011   sign-off with outline goal   +0.218     0.00       +0.215/+0.072  --         0          3,420,355 um2 (53%)
+012   flow timing against sign-off +0.218     0.00       +0.216/+0.072  --         --         (layout of run 010)
+013   B0 margin on A0              +0.218     0.00       +0.215/+0.072  --         --         (layout of run 010)
+014   B0 ECO, first layout         +0.218     0.00       +0.215/+0.072  --         --         (layout of run 010)
+015   equivalence proofs           --         --         --             --         --         (layout of run 010)
+016   clock and spare reports      --         --         --             --         --         (layout of run 010)
+017   release sign-off, A0         +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
+
+Runs 011 to 016 were made on the layout of run 010. Run 017 laid A0 out again
+with the spare clusters moved for the density rule (run 016) and gives
+sign-off's own figures for A0 and B0; B0's are in its record.
 
 The only failing setup endpoint of run 002 is the port path to
 ``cfg_in_ready``, which the RTL of run 005 no longer has.
