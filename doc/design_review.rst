@@ -74,7 +74,7 @@ or does not pass yet, the row says so.
      - hold estimate at every SRAM input at placement, slow and fast corners
        (run 003: every A_DIN and A_ADDR pin misses by up to 0.74 ns before
        repair); the ECO of run 008 added 1,490 hold cells, and sign-off's hold
-       slack is +0.215 ns slow and +0.072 ns fast (run 010)
+       slack is +0.253 ns slow and +0.087 ns fast (run 017)
    * - R6
      - medium
      - Spare clusters placed only over placed logic miss the channels and the
@@ -82,7 +82,7 @@ or does not pass yet, the row says so.
      - Grid over every row area, distance between cell centres on the routed
        layout, two cluster sizes.
      - floorplan check on the routed layout in ``make signoff``: farthest
-       cell 68.9 um from a spare, 2.62% of the cell area (run 010)
+       cell 68.9 um from a spare, 2.49% of the cell area (run 017)
    * - R7
      - medium
      - After rotation VDD! lies in a 38.8 um band beside the pin edge, which a
@@ -90,7 +90,7 @@ or does not pass yet, the row says so.
      - TopMetal1 straps placed per macro over that band as well as on the
        regular pitch.
      - via count on every macro supply pin shape in the floorplan run (run
-       001); sign-off grid, macros and ir pass (run 010)
+       001); sign-off grid, macros and ir pass (run 017)
    * - R8
      - medium
      - R90 with R270 reverses the bit order between the two macros of a pair,
