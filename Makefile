@@ -33,7 +33,13 @@ include eco/b0.mk
 include flow/b0.mk
 include flow/views.mk
 
-SETUP := flow/setup.tcl
+SETUP := flow/setup.tcl flow/settings.tcl
+
+# A level other than A0 names the folder of its own settings, which are read after A0's.
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+settings = flow/settings/$(1).tcl $(if $(FLOW_SETTINGS),$(wildcard $(FLOW_SETTINGS)/$(1).tcl))
+
 STAGES := floorplan place cts grt route eco
 
 .PHONY: all synth $(STAGES) final gds timing shift check picture clean
@@ -51,28 +57,28 @@ gds: $(BUILD)/final.gds
 
 # Each stage reads the database of the one before it, so a change reruns the flow from
 # the stage whose inputs it touches.
-$(eval $(call stamp_rule,floorplan,$(SDC) $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stamp_rule,floorplan,$(SDC) $(SETUP) $(call settings,floorplan) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
 $(BUILD)/floorplan.odb: $(NETLIST) $(call stamp,floorplan)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(eval $(call stamp_rule,place,$(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl))
+$(eval $(call stamp_rule,place,$(SETUP) $(call settings,place) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl))
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(call stamp,place)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
-$(eval $(call stamp_rule,cts,$(SETUP) flow/settings/place.tcl flow/settings/cts.tcl flow/cts.tcl flow/common.tcl))
+$(eval $(call stamp_rule,cts,$(SETUP) $(call settings,place) $(call settings,cts) flow/cts.tcl flow/common.tcl))
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamp,cts)
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-$(eval $(call stamp_rule,grt,$(SETUP) flow/settings/route.tcl flow/grt.tcl))
+$(eval $(call stamp_rule,grt,$(SETUP) $(call settings,route) flow/grt.tcl))
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamp,grt)
 	$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
 
-$(eval $(call stamp_rule,route,$(SETUP) flow/settings/route.tcl flow/route.tcl flow/common.tcl flow/extract.tcl))
+$(eval $(call stamp_rule,route,$(SETUP) $(call settings,route) flow/route.tcl flow/common.tcl flow/extract.tcl))
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(call stamp,route)
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(eval $(call stamp_rule,eco,$(SETUP) flow/settings/route.tcl flow/eco.tcl flow/common.tcl flow/extract.tcl))
+$(eval $(call stamp_rule,eco,$(SETUP) $(call settings,route) flow/eco.tcl flow/common.tcl flow/extract.tcl))
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(call stamp,eco)
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 

@@ -1,9 +1,9 @@
 # Clock tree, constraints on the built tree, setup and hold repair
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
+read_settings floorplan
+read_settings place
+read_settings cts
 source $flow_dir/common.tcl
 
 open_stage place

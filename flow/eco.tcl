@@ -1,10 +1,10 @@
 # Timing ECO on the routed database: repair on extracted wires, then route the changes
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+read_settings floorplan
+read_settings place
+read_settings cts
+read_settings route
 source $flow_dir/common.tcl
 
 open_stage route

@@ -1,7 +1,7 @@
 # Routed parasitics as sign-off extracts them, one SPEF for each corner
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/route.tcl
+read_settings route
 
 # The stage databases carry the platform's via resistance for estimates, a tenth of the
 # technology LEF's. Extraction reads the DEF on fresh LEFs, so the vias count in full.

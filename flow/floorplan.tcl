@@ -1,7 +1,7 @@
 # Floorplan: outline, macro columns, keep-outs, pins, scan flops and power grid
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
+read_settings floorplan
 source $flow_dir/scan.tcl
 source $flow_dir/pdn.tcl
 

@@ -1,8 +1,8 @@
 # Placement: global placement, spares, scan chains, repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/place.tcl
+read_settings floorplan
+read_settings place
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/common.tcl

@@ -1,8 +1,8 @@
 # Fill and detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/route.tcl
+read_settings floorplan
+read_settings route
 source $flow_dir/common.tcl
 
 open_stage grt

@@ -5,6 +5,7 @@ set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
 
 set thread_count 8
 set_thread_count $thread_count

@@ -1,7 +1,7 @@
 # Routed timing as sign-off reads it, every mode at both corners
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/route.tcl
+read_settings route
 source $flow_dir/common.tcl
 
 set layout [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : "$build/eco.odb"}]

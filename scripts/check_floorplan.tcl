@@ -6,8 +6,9 @@ set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/plac
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-source $root/flow/settings/floorplan.tcl
-source $root/flow/settings/place.tcl
+source $root/flow/settings.tcl
+read_settings floorplan
+read_settings place
 
 set failures 0
 proc verdict {rule ok detail} {
