@@ -111,7 +111,7 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 
 # The whole sign-off of A0 and then of B0, and beside them the project's own
 # checks of both revisions: the floorplan, scan and spare rules on the routed
-# layout, the bound assertions, the scan shift through every chain, the
+# layout, the bound assertions and the long loop-limit run, the scan shift through every chain, the
 # four-state reset check of the RTL and of the final netlist, TopMetal2
 # spacing, the complete equivalence proof of the final netlist, and for B0 the
 # layer XOR against A0 with its probe. The clock arrivals read each sign-off's
@@ -125,8 +125,15 @@ export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks
-SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
-	b0-floorplan b0-bind b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe
+SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
+	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe
+
+# The loop integrator reaches its limit only after 274 steps, about 8.7 million
+# cycles, so this run stays out of the bench's regular list and gets a longer
+# time limit (94 s on an idle machine). It reuses the file list of the bind run
+# before it.
+LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
+LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
 signoff: $(BUILD)/final.gds b0 b0-synth b0-sources
@@ -145,6 +152,7 @@ signoff-runs:
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	$(STEP) a0-bind $(MAKE) --no-print-directory bench-bind
+	$(STEP) a0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT)
 	$(STEP) a0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
 	$(STEP) a0-xcheck-rtl $(MAKE) --no-print-directory xcheck
 	$(STEP) a0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final.v
@@ -152,6 +160,8 @@ signoff-checks:
 	$(STEP) a0-equiv $(MAKE) --no-print-directory equiv-final EQ_FINAL=$(BUILD)/final.v
 	$(STEP) b0-floorplan env CHECK_DEF=$(B0_LAYOUT)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	$(STEP) b0-bind $(MAKE) --no-print-directory bench-b0-bind
+	$(STEP) b0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT) \
+		DESIGN_JSON=$(B0_JSON) SIM_DIR=$(B0_SIM_DIR)
 	$(STEP) b0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(B0_LAYOUT)/final.v SIM_DIR=build/sim_b0_scan
 	$(STEP) b0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(B0_JSON) SIM_DIR=build/sim_b0_xcheck
 	$(STEP) b0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(B0_LAYOUT)/final.v SIM_DIR=build/sim_b0_xcheck
