@@ -32,6 +32,7 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 015   equivalence proofs           --         --         --             --         --         (layout of run 010)
 016   clock and spare reports      --         --         --             --         --         (layout of run 010)
 017   release sign-off, A0         +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
+018   worst paths, A0 release      +0.134     0.00       +0.253/+0.087  --         --         (layout of run 017)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Runs 011 to 016 were made on the layout of run 010. Run 017 laid A0 out again
