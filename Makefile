@@ -32,6 +32,7 @@ include tools/sim.mk
 include eco/b0.mk
 include flow/b0.mk
 include flow/views.mk
+include flow/c0.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
@@ -109,24 +110,26 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-off of A0 and then of B0, and beside them the project's own
-# checks of both revisions: the floorplan, scan and spare rules on the routed
-# layout, the bound assertions and the long loop-limit run, the scan shift through every chain, the
-# four-state reset check of the RTL and of the final netlist, TopMetal2
-# spacing, the complete equivalence proof of the final netlist, and for B0 the
-# layer XOR against A0 with its probe. The clock arrivals read each sign-off's
-# parasitics, so they follow it. Every step runs and keeps its log in
+# The whole sign-offs of A0, B0 and C0, one after another, and beside them the
+# project's own checks of the three revisions: the floorplan, scan and spare rules
+# on the routed layout, the bound assertions and the long loop-limit run, the scan
+# shift through every chain, the four-state reset check of the RTL and of the final
+# netlist, TopMetal2 spacing, the complete equivalence proof of the final netlist,
+# and for B0 the layer XOR against A0 with its probe. The clock arrivals read each
+# sign-off's parasitics, so they follow it. Every step runs and keeps its log in
 # STEP_DIR, and the target fails if any step failed or left no status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
+SIGNOFF_OUT_C0 ?= build/signoff/psync_c0
 STEP_DIR ?= build/signoff/steps
 export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
-SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks
+SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
-	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe
+	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
+	c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -136,7 +139,7 @@ LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
 LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
-signoff: $(BUILD)/final.gds b0 b0-synth b0-sources
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0
 	rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
 	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -148,6 +151,9 @@ signoff-runs:
 	$(STEP) b0-signoff signoff run signoff/psync_b0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_B0)
 	$(STEP) b0-clocks env CLOCK_DEF=$(B0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_B0)/parasitics \
 		CLOCK_OUT=$(B0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) c0-signoff signoff run signoff/psync_c0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_C0)
+	$(STEP) c0-clocks env CLOCK_DEF=$(C0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_C0)/parasitics \
+		CLOCK_OUT=$(C0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -169,6 +175,13 @@ signoff-checks:
 	$(STEP) b0-equiv $(MAKE) --no-print-directory equiv-final-b0
 	$(STEP) b0-xor $(MAKE) --no-print-directory b0-xor
 	$(STEP) b0-xor-probe $(MAKE) --no-print-directory b0-xor-probe
+	$(STEP) c0-floorplan env BUILD=$(C0_LAYOUT) CHECK_DEF=$(C0_LAYOUT)/final.def FLOW_SETTINGS=$(C0_SETTINGS) \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) c0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(C0_LAYOUT)/final.v \
+		SCAN_REPORT=$(C0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_c0_scan
+	$(STEP) c0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(C0_LAYOUT)/final.v SIM_DIR=build/sim_c0_xcheck
+	$(STEP) c0-tm2 python3 scripts/tm2_spacing.py $(C0_LAYOUT)/final.gds
+	$(STEP) c0-equiv $(MAKE) --no-print-directory c0-equiv
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

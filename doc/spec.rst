@@ -510,3 +510,65 @@ enable flop's own output. The lock register is
 clocked outside the loop filter's gated group and loads with ``res_offset`` at
 R+11, and the loop's enable pulses only after ``res_timing_valid``, so the
 AND sees the current frame's flag.
+
+Revision C0
+-----------
+
+C0 is a full-layer stepping of B0 for a cost-down receiver chip with the same
+neighbours. Its RTL is A0's with the B0 patch, so the two B0 changes are
+ordinary logic, no spare is consumed and the testbench is B0's. It is placed
+and routed from that netlist in a smaller outline, with its own settings
+(``flow/settings/c0``), which hold only what differs from A0 and are read after
+A0's. A0 and B0 are built exactly as before.
+
+The outline starts at 65% utilization on A0's final cell area and its macros:
+
+  core area = (1,157,600 + 2,260,873) / 0.65 = 5,259,189 um2
+
+A 4:1 core of that area rounds up to 9,556 sites by 304 rows, whose die
+(5,316,656 um2) is over the limit of 5,310,000 um2. Since the south band needs
+height more than width, the core is 9,351 sites by 310 rows (4,488.48 x
+1,171.80 um). With A0's core margins of 4.8 and 3.78 um the die is 4,498.08 x
+1,179.36 um, 5,304,856 um2 at a ratio of 3.81. The core is 5,259,601 um2.
+
+The macro field keeps A0's arrangement, eight pair columns of 452.68 um and
+six 20 um gaps (3,741.44 um), and the channels keep their 70 um. That leaves
+747.04 um for the side regions and the spine. The side regions are sized from
+what they hold, so the spine is what remains:
+
+======  ========  ==============  ==============  =================
+region  width um  cells um2       row area um2    fill at placement
+======  ========  ==============  ==============  =================
+west    60.00     8,386           48,000          17.5%
+spine   508.48    162,398         421,500         38.5%
+east    178.56    53,231          148,500         35.9%
+======  ========  ==============  ==============  =================
+
+The cell areas are those of C0's global placement (A0 held 8,381, 162,169 and
+53,229 um2 there). A spine left as the remainder of A0's 300 um side regions
+would have been 147 um wide, with about 122,000 um2 of rows for 162,400 um2 of
+cells.
+
+The east width is 178.56 rather than 180 um so that every macro column stands
+where A0 had it against the 60 um pitch of the TopMetal1 straps. With 180 um
+the east columns moved 1.44 um against the straps, and a strap's via stack
+shut in the ``A_DLY`` pin of bank 11 on the channel side, which the router
+could not reach (run 020).
+
+The band takes its height from the street and the ratio alone, since the side
+regions sit beside the macro field. The north street carries the write data
+and addresses to the channels and needs about 50 um. With it the macros start
+at y = 340.20 um and the south band is 333.5 um high, against 386.5 um in A0.
+The lane regions take the lower 72% of the band (240.2 um) and are 187.0 um
+wide, 44,900 um2 each. A0 put each group's broadcast and peak registers, and
+each quarter register, into one lane region, which filled those regions to
+44% in A0 and would fill them to about 58% here. C0 spreads each group's
+registers by bit over the group's four lanes, and each quarter register over
+four lanes of the span it feeds (lanes 2-5, 8-11, 14-17 and 20-23). At global
+placement every lane region then lies between 42.8% and 45.7%.
+
+Spare clusters follow A0's rules on C0's own grid: the same two cluster sizes,
+full clusters on every other lane-band point of the even grid rows, and small
+clusters elsewhere. The B0 changes are logic in C0, so no full clusters stand
+beside their flops. C0 has 420 clusters, 2.01% of the standard-cell area, and
+every cell lies within 70.2 um of one (run 020).

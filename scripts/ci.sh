@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench
+# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench, C0 placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -100,6 +100,19 @@ b0_bound_assertions() {
   make bench-b0-bind B0_SIM_DIR=build/ci/sim_b0
 }
 
+c0_layout() {
+  make c0-place
+}
+
+c0_equivalence() {
+  make c0-equiv EQ_C0_NETLIST=build/psync_c0/place.v EQ_C0_JOB=placed
+}
+
+c0_early_signoff() {
+  signoff_partial_of signoff/psync_c0.toml "$out/c0-early.verdict" --early build/psync_c0/place.def \
+    --out "$out/signoff-c0-early"
+}
+
 step model model_check
 step cases cases_current
 step function function_checks
@@ -120,6 +133,17 @@ step proofs mutant_proofs
 step b0 b0_function_checks
 step b0-early b0_early_signoff
 step b0-bind b0_bound_assertions
+step c0-layout c0_layout
+if [ -f build/psync_c0/place.def ]; then
+  step c0-equivalence c0_equivalence
+  step c0-early c0_early_signoff
+else
+  for name in c0-equivalence c0-early; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name: no placed C0 layout to check"
+  done
+fi
 
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"
