@@ -211,22 +211,26 @@ Views
 ``make views`` writes the views of both revisions, ``make views-a0`` those of
 A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
 ``build/views/b0``. Each reads the routed database and the DEF that the layout
-wrote with it, and ``views-b0`` fails while the B0 database is missing. The
-views are built, not committed, and ``SHA256SUMS`` in each folder lists them.
-With ``make -j3 views`` the views of both revisions took 85 s.
+wrote with it. The views follow the database by a hash of its contents and
+never start the layout, so a revision whose database is missing fails. The
+same rules serve C0 as ``make views-c0`` (``build/views/c0``), which
+``make views`` does not run yet. The views are built, not committed, and
+``SHA256SUMS`` in each folder lists them. With ``make -j2 views`` the views of
+both revisions took 151 s.
 
-========================  ==============================================================
-file                      contents and how it was made
-========================  ==============================================================
-``psync.gds``             copy of the layout's GDS, with the kit's cell and SRAM layouts
-``psync.lef``             abstract with every port and the TopMetal1 supply pins, and
-                          Metal1 to TopMetal1 blocked over the outline
-``psync.v``               the final netlist, without supply pins and fill cells
-``psync_<corner>.lib``    timing model of the functional mode, one corner a session
-``psync_<corner>.spef``   sign-off's extraction of the DEF, wire capacitance scaled
-``psync_func.sdc``        the functional mode's constraints, as the timer writes them
-``psync_shift.sdc``       the shift mode's constraints, as the timer writes them
-========================  ==============================================================
+============================  ==============================================================
+file                          contents and how it was made
+============================  ==============================================================
+``psync.gds``                 copy of the layout's GDS, with the kit's cell and SRAM layouts
+``psync.lef``                 abstract with every port and the TopMetal1 supply pins, and
+                              Metal1 to TopMetal1 blocked over the outline
+``psync.v``                   the final netlist, without supply pins and fill cells
+``psync_<corner>.lib``        timing model of the functional mode, one corner a session
+``psync_shift_<corner>.lib``  timing model of the shift mode, one corner a session
+``psync_<corner>.spef``       sign-off's extraction of the DEF, wire capacitance scaled
+``psync_func.sdc``            the functional mode's constraints, as the timer writes them
+``psync_shift.sdc``           the shift mode's constraints, as the timer writes them
+============================  ==============================================================
 
 ======  ===========================  ===========================  ===================
 corner  standard cells               SRAMs                        wire capacitance
@@ -242,12 +246,52 @@ scales of the slow and fast corners are sign-off's, and the typical corner
 takes the nominal extraction. The kit has fast SRAM views at -55 C only.
 
 Each timing model is written in a session that has read only its own
-corner's libraries. In a trial session with the slow and fast libraries
-loaded, the timer wrote the slow corner's minimum period into the fast model.
-The models are written from the functional constraints without the input
-drivers, so that the chip's own drivers, not the block's assumed
-``sg13g2_buf_2``, time the input arcs. The timing of shift mode ships as its
-constraints only, for flat timing with the netlist and the SPEF files.
+corner's libraries and one mode's constraints. In a trial session with the
+slow and fast libraries loaded, the timer wrote the slow corner's minimum
+period into the fast model. The models are written without the input drivers
+of the constraints, so that the chip's own drivers, not the block's assumed
+``sg13g2_buf_2``, time the input arcs.
+
+The shift models are for timing scan shift through the block at the top.
+They come from the shift constraints, in which ``scan_en`` and ``test_mode``
+are held high and both clocks have a 40 ns period, so the chip uses them in
+its own shift mode with the same two pins held high, and the functional
+models everywhere else. The functional models kept their names, so a model
+without ``shift`` in its name is always the functional one. The shift models
+add the clock-to-output arcs of the 16 ``scan_out`` pins, which read 0 in
+functional mode. Their other clock-to-output arcs match the functional
+models of the same corner within 0.01% in the views run. Flat timing with the
+netlist, the SPEF files and ``psync_shift.sdc`` stays available for shift.
+
+Note these limits of the shift models, all seen in the views run:
+
+- No model has an arc on ``scan_en`` or ``test_mode``, because the
+  constraints of both modes hold them constant. The change between shift and
+  capture is therefore not timed by the views.
+- The scan flops check their data input whatever the scan enable, so the
+  shift models also carry the setup and hold arcs of the functional inputs,
+  and their minimum period is that of the functional paths (8.201 ns for
+  ``clk_core`` at the slow corner), not that of the chains. Both fit easily
+  in the 40 ns shift period.
+- In shift the reset ports reach every flop. The models give ``rst_core_n``
+  a setup arc against ``clk_core`` (4.877 ns in A0 and 4.876 ns in B0 at the
+  slow corner) in place of the one-period bound of the constraints.
+
+Each model's session writes the worst setup and hold slack of its corner and
+mode into its log (``logs/<corner>.log``, ``logs/shift_<corner>.log``). These
+sessions time without the input drivers. In the views run B0 was within
+0.002 ns of A0 on every figure below. A timing query on the A0 views found
+the worst shift setup path from ``rst_core_n`` to a flop's reset pin, under
+the one-period bound of the reset ports, so the 40 ns period does not set
+it. Run 017 gave +1.525 ns for the same check at the slow corner.
+
+======  ===========  ============  ============
+corner  func setup   shift setup   hold, both
+======  ===========  ============  ============
+slow    +0.133 ns    +1.563 ns     +0.253 ns
+typ     +1.598 ns    +4.184 ns     +0.149 ns
+fast    +2.255 ns    +5.635 ns     +0.087 ns
+======  ===========  ============  ============
 
 The written constraints are flat. They name the reference register of the
 port budgets and the slow library's ``sg13g2_buf_2`` as the input driver, and
@@ -259,12 +303,23 @@ file lacks any signal net of the design, and each timing model's session
 fails if a driver is left without wires. A last session in OpenROAD then
 reads the views back. It fails if the abstract lacks a port or a supply pin
 on TopMetal1, if a pin is off the outline or has the wrong direction, if a
-model lacks a port or its mean clock-to-output does not fall from slow to
-typical to fast, or if a mode's constraints lack its clock period, its
-``scan_en`` value or the input drivers. In the views run every A0 SPEF file
-held all 70,939 signal nets (70,969 in B0), and the mean clock-to-output was
-2.232 ns (slow), 1.391 ns (typ) and 0.919 ns (fast) over 222 arcs in both
-revisions.
+model of either mode is missing, lacks a port or has a clock-to-output arc
+without a delay, if the mean clock-to-output of a mode's models does not fall
+from slow to typical to fast, or if a mode's constraints lack its clock
+period, its ``scan_en`` value or the input drivers. Because the means can
+stay in order with one model at the wrong corner, it also fails if any
+clock-to-output arc of a shift model differs by more than 2% from the same
+arc of the functional model of its corner, and if a shift model lacks the
+setup and hold arcs of a ``scan_in`` pin or the clock-to-output arc of a
+``scan_out`` pin. In the views run every A0 SPEF file held all 70,939 signal
+nets (70,969 in B0). The mean clock-to-output was 2.232 ns (slow), 1.391 ns
+(typ) and 0.919 ns (fast) over 222 arcs in the functional models of both
+revisions, and 2.309 ns (2.308 ns in B0), 1.442 ns and 0.954 ns over 254
+arcs in the shift models. The check failed on three altered copies of the A0
+views: with the slow shift model renamed as the fast one (mean 2.309 ns at
+fast and a 162% difference from the fast functional model), without the
+typical shift model, and with the slow functional model renamed as the slow
+shift one (no ``scan_out`` arcs).
 
 The B0 views come from the B0 database by the same steps. Its abstract came
 out byte for byte equal to A0's in the views run, since B0 changes only metal

@@ -40,7 +40,7 @@ proc read_mode {mode sdc} {
 set failures 0
 proc verdict {check ok detail} {
   global failures
-  puts [format "views: %-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
+  puts [format "views: %-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
   if {!$ok} { incr failures }
 }
 
@@ -100,24 +100,43 @@ proc netlist_ports {netlist top} {
   return $ports
 }
 
-# first value of the first cell_rise table of every clock-to-output arc, in ns
-proc clock_to_output {lib} {
+# Timing arcs of a model as a list of {pin type delay}. The delay, in ns, is the first
+# value of the first cell_rise table of a clock-to-output arc. It is empty for other
+# arcs, and for a clock-to-output arc without that table.
+proc liberty_arcs {lib} {
   set file [open $lib]
-  set delays {}
-  set state none
+  set arcs {}
+  set pin ""
+  set open 0
+  set table 0
   while {[gets $file line] >= 0} {
-    if {[string match {*timing() \{*} $line]} {
-      set state none
-    } elseif {[string match {*timing_type : rising_edge;*} $line]} {
-      set state arc
-    } elseif {$state eq "arc" && [string match {*cell_rise(*} $line]} {
-      set state table
-    } elseif {$state eq "table" && [regexp {values\("([0-9.eE+-]+)} $line -> value]} {
-      lappend delays $value
-      set state none
+    set starts_pin [regexp {^\s*pin\("([^"]+)"\)} $line -> name]
+    if {$starts_pin || [string match {*timing() \{*} $line]} {
+      if {$open} { lappend arcs [list $pin rising_edge {}] }
+      set open 0
+      set table 0
+      if {$starts_pin} { set pin $name }
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      if {$type eq "rising_edge"} { set open 1 } else { lappend arcs [list $pin $type {}] }
+    } elseif {$open && [string match {*cell_rise(*} $line]} {
+      set table 1
+    } elseif {$open && $table && [regexp {values\("([0-9.eE+-]+)} $line -> value]} {
+      lappend arcs [list $pin rising_edge $value]
+      set open 0
     }
   }
+  if {$open} { lappend arcs [list $pin rising_edge {}] }
   close $file
+  return $arcs
+}
+
+# clock-to-output delays of a model by pin
+proc clock_to_output {arcs} {
+  set delays {}
+  foreach arc $arcs {
+    lassign $arc pin type delay
+    if {$type eq "rising_edge"} { dict lappend delays $pin $delay }
+  }
   return $delays
 }
 
@@ -159,6 +178,8 @@ switch -- $view {
   }
 
   slow - typ - fast {
+    set mode $::env(VIEW_MODE)
+    set library [dict get {func {} shift shift_} $mode]${view}
     define_corners $view
     read_corner $view
     read_db $::env(VIEW_DATABASE)
@@ -168,10 +189,11 @@ switch -- $view {
     # because a load set after them is timed wrongly until then.
     set spef $views/${design}_$view.spef
     read_spef $spef
-    read_mode func $::env(VIEW_SDC)
+    read_mode $mode $::env(VIEW_SDC)
     read_spef $spef
     check_wires_read
-    write_timing_model -corner $view -library_name ${design}_$view $views/${design}_$view.lib
+    puts "views: $mode $view setup [corner_slack max $view] ns, hold [corner_slack min $view] ns"
+    write_timing_model -corner $view -library_name ${design}_$library $views/${design}_$library.lib
     elapsed "timing model"
   }
 
@@ -253,33 +275,113 @@ switch -- $view {
         "$shapes shapes on $layers"
     }
 
-    # timing models: every port, and slower at the slower corner
+    # Timing models of each mode: every port, and slower at the slower corner. The means
+    # can stay in order with one model at the wrong corner, so each shift model is also
+    # compared, arc by arc, with the functional model of its corner.
+    set tolerance 0.02
     set delays {}
-    foreach corner $corners {
-      set lib $views/${design}_$corner.lib
-      read_liberty $lib
-      set lib_ports {}
-      foreach pin [get_lib_pins ${design}_$corner/$design/*] {
-        if {![$pin is_bus]} { dict set lib_ports [get_name $pin] [get_property $pin direction] }
+    set shift_arcs {}
+    foreach {mode prefix} {func {} shift shift_} {
+      foreach corner $corners {
+        set library ${design}_$prefix$corner
+        set lib $views/$library.lib
+        if {![file exists $lib]} {
+          verdict liberty_$prefix$corner 0 "$library.lib is missing"
+          continue
+        }
+        read_liberty $lib
+        set lib_ports {}
+        foreach pin [get_lib_pins $library/$design/*] {
+          if {![$pin is_bus]} { dict set lib_ports [get_name $pin] [get_property $pin direction] }
+        }
+        set missing {}
+        set wrong {}
+        dict for {name direction} $ports {
+          if {![dict exists $lib_ports $name]} {
+            lappend missing $name
+          } elseif {[dict get $lib_ports $name] ne $direction} {
+            lappend wrong $name
+          }
+        }
+        set arcs [liberty_arcs $lib]
+        set outputs [clock_to_output $arcs]
+        set bare [dict keys [dict filter $outputs script {pin values} {expr {"" in $values}}]]
+        verdict liberty_$prefix$corner [expr {![llength $missing] && ![llength $wrong] && ![llength $bare] &&
+                                              [dict size $lib_ports] == [dict size $ports]}] \
+          "[dict size $lib_ports] pins, missing: [lrange $missing 0 9], wrong direction: [lrange $wrong 0 9], arcs without delay: [lrange $bare 0 9]"
+        dict set delays $mode $corner $outputs
+        if {$mode eq "shift"} { dict set shift_arcs $corner $arcs }
       }
-      set missing {}
-      set wrong {}
-      dict for {name direction} $ports {
-        if {![dict exists $lib_ports $name]} {
-          lappend missing $name
-        } elseif {[dict get $lib_ports $name] ne $direction} {
-          lappend wrong $name
+      set present [expr {[dict exists $delays $mode] ? [dict keys [dict get $delays $mode]] : {}}]
+      if {$present ne $corners} {
+        verdict liberty_${prefix}corners 0 "models of [join $present {, }] only"
+        continue
+      }
+      set means {}
+      set counts {}
+      foreach corner $corners {
+        set values [concat {*}[dict values [dict get $delays $mode $corner]]]
+        lappend means [mean $values]
+        lappend counts [llength $values]
+      }
+      lassign $means slow typ fast
+      verdict liberty_${prefix}corners [expr {$slow > $typ && $typ > $fast && [llength [lsort -unique $counts]] == 1}] \
+        "mean clock to output [join [lmap corner $corners value $means count $counts {format "%s %.3f ns (%d arcs)" $corner $value $count}] {, }]"
+    }
+
+    foreach corner $corners {
+      if {![dict exists $delays func $corner] || ![dict exists $delays shift $corner]} {
+        verdict shift_delays_$corner 0 "no functional or no shift model to compare"
+        continue
+      }
+      set func [dict get $delays func $corner]
+      set shift [dict get $delays shift $corner]
+      set compared 0
+      set worst 0.0
+      set worst_pin ""
+      set unmatched {}
+      dict for {pin values} $func {
+        if {![dict exists $shift $pin] || [llength [dict get $shift $pin]] != [llength $values]} {
+          lappend unmatched $pin
+          continue
+        }
+        foreach value $values other [dict get $shift $pin] {
+          if {![string is double -strict $value] || ![string is double -strict $other]} {
+            lappend unmatched $pin
+            break
+          }
+          set difference [expr {abs($other - $value) / $value}]
+          if {$difference > $worst} {
+            set worst $difference
+            set worst_pin $pin
+          }
+          incr compared
         }
       }
-      verdict liberty_$corner [expr {![llength $missing] && ![llength $wrong] && [dict size $lib_ports] == [dict size $ports]}] \
-        "[dict size $lib_ports] pins, missing: [lrange $missing 0 9], wrong direction: [lrange $wrong 0 9]"
-      dict set delays $corner [clock_to_output $lib]
+      verdict shift_delays_$corner [expr {$compared > 0 && $worst <= $tolerance && ![llength $unmatched]}] \
+        [format "%d arcs against %s.lib, worst %.2f%% (%s), limit %.0f%%, not in shift: %s" \
+          $compared ${design}_$corner [expr {100 * $worst}] $worst_pin [expr {100 * $tolerance}] [lrange $unmatched 0 9]]
     }
-    set means [lmap corner $corners { mean [dict get $delays $corner] }]
-    set counts [lmap corner $corners { llength [dict get $delays $corner] }]
-    lassign $means slow typ fast
-    verdict liberty_corners [expr {$slow > $typ && $typ > $fast && [llength [lsort -unique $counts]] == 1}] \
-      "mean clock to output [join [lmap corner $corners value $means count $counts {format "%s %.3f ns (%d arcs)" $corner $value $count}] {, }]"
+
+    # Shift models: every chain input has setup and hold arcs, every chain output a
+    # clock-to-output arc.
+    foreach corner $corners {
+      if {![dict exists $shift_arcs $corner]} continue
+      set types {}
+      foreach arc [dict get $shift_arcs $corner] {
+        lassign $arc pin type
+        dict set types $pin $type 1
+      }
+      set untimed {}
+      dict for {name direction} $ports {
+        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+        set needed [expr {$direction eq "input" ? {setup_rising hold_rising} : {rising_edge}}]
+        foreach type $needed {
+          if {![dict exists $types $name $type]} { lappend untimed "$name $type" }
+        }
+      }
+      verdict shift_scan_$corner [expr {![llength $untimed]}] "untimed: [lrange $untimed 0 9]"
+    }
 
     # constraints of each mode
     foreach {mode core_period scan_enable} {func 8.333 0 shift 40 1} {

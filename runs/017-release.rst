@@ -7,17 +7,23 @@ folder, and ``make signoff`` run once:
 
 ::
 
-  git clone /work/main clean/psync
-  ln -sfn clean/build clean/psync/build
+  git clone REPOSITORY psync
+  cd psync
+  ln -sfn EMPTY_FOLDER build
   make signoff SIGNOFF_FLAGS=--record
+
+where REPOSITORY is the project's repository at that commit and EMPTY_FOLDER
+an empty folder outside the checkout.
 
 Make built A0 from the RTL to GDS (synthesis, floorplan, placement with the
 new spare clusters, clock tree, routing, ECO, GDS) in about four minutes,
 synthesized the patched B0 RTL and ran the B0 ECO on A0's final database. It
 then ran the whole sign-off of A0 and after it that of B0, and beside them
-the 16 own checks of both revisions. The A0 and B0 layouts that it built are
-byte-identical to those built in the working tree before it, and the layout
-picture ``017-final.png`` is of that A0 layout.
+the 16 own checks of both revisions. The A0 and B0 DEF files and final
+netlists that it built are byte-identical to those built in the working tree
+before it. Their GDS files differ only in the time stamps that every write
+sets. With those cleared (``scripts/gds_digest.py``, added in release 1.1) the
+digests are equal. The layout picture ``017-final.png`` is of that A0 layout.
 
 Why the layout changed
 ----------------------
