@@ -111,8 +111,8 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
 # The whole sign-offs of A0, B0 and C0, one after another, and beside them the
-# project's own checks of the three revisions: the floorplan, scan and spare rules
-# on the routed layout, the bound assertions and the long loop-limit run, the scan
+# project's own checks of the three revisions: C0's region fill at placement, the
+# floorplan, scan and spare rules on the routed layout, the bound assertions and the long loop-limit run, the scan
 # shift through every chain, the four-state reset check of the RTL and of the final
 # netlist, TopMetal2 spacing, the complete equivalence proof of the final netlist,
 # and for B0 the layer XOR against A0 with its probe. The clock arrivals read each
@@ -129,7 +129,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
-	c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv
+	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -175,6 +175,7 @@ signoff-checks:
 	$(STEP) b0-equiv $(MAKE) --no-print-directory equiv-final-b0
 	$(STEP) b0-xor $(MAKE) --no-print-directory b0-xor
 	$(STEP) b0-xor-probe $(MAKE) --no-print-directory b0-xor-probe
+	$(STEP) c0-regions $(MAKE) --no-print-directory c0-region-fill
 	$(STEP) c0-floorplan env BUILD=$(C0_LAYOUT) CHECK_DEF=$(C0_LAYOUT)/final.def FLOW_SETTINGS=$(C0_SETTINGS) \
 		$(OPENROAD_RUN) scripts/check_floorplan.tcl
 	$(STEP) c0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(C0_LAYOUT)/final.v \

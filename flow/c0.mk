@@ -9,11 +9,11 @@ C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_LAYOUT) FLOW_SETTINGS=$(C0_SET
 # C0's outline comes from A0's final cell area, so its floorplan rules are judged on
 # the final layout.
 c0: b0-synth
-	$(C0_MAKE) gds picture
+	$(C0_MAKE) gds picture region-fill
 	$(C0_MAKE) check CHECK_DEF=$(C0_LAYOUT)/final.def
 
 c0-place: b0-synth
-	$(C0_MAKE) place
+	$(C0_MAKE) place region-fill
 
 # any stage or report of C0, such as c0-grt or c0-timing
 c0-%: b0-synth
