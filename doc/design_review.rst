@@ -253,3 +253,101 @@ itself. Each row gives the fix and the run or test that covers it.
      - checked at the commit that added it: touching every flow script reran
        nothing, and a comment added to the final stage's script reran only
        that stage and the GDS
+
+Reading of release 1.0
+----------------------
+
+A reading of release 1.0 (runs 011 to 017, the release and integration notes,
+the constraints, the B0 change and its spares, and the layout picture) gave
+the findings F8 to F12. None of them misses a target of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F8
+     - medium
+     - Neither revision was run against the sign-off's release bars.
+     - Whole release runs of A0 and B0 on the release layouts.
+     - run 019
+   * - F9
+     - medium
+     - The only run that catches a wrong negative limit of the loop
+       integrator was made by hand.
+     - The long ``loop_limits`` run is a step of ``make signoff`` for A0 and
+       for B0's patched RTL, with its wall time in the step log. The hand run
+       on the mutant build stays as its record (``tb/README.rst``).
+     - run 019 (215 s and 196 s, both passing)
+   * - F10
+     - medium
+     - ``make views`` wrote no shift-mode Liberty, so the chip could not time
+       scan shift through the block.
+     - Shift models at the three corners for every revision, each in a
+       session of its own, with checks against the functional models.
+     - ``make views`` check of A0, B0 and C0 (run 021)
+   * - F11
+     - low
+     - The record of run 017 named folders of the build machine.
+     - Commands in the records are relative to the repository.
+     - run 017 record
+   * - F12
+     - medium
+     - Run 017 did not trace why setup fell by 0.084 ns, with the worst path
+       now inside the peak search.
+     - The twenty worst setup and hold endpoints by unit, and the worst path
+       taken apart by cell and wire share and by place on the strip.
+     - run 018 (cause of the drop still not traced)
+
+Review of revision C0
+---------------------
+
+The plan for C0 was reviewed before its first run and gave the rows C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The band's load was understated (A0: 41,942 cells and 624,000 um2
+       before spares). With a 4:1 core and A0's 100 um street the band is
+       about 258 um, and the lane regions that also hold their group's
+       broadcast and peak registers would be about 73% full, so global
+       placement fails.
+     - A 50 um north street and a ratio of 3.81 before the outline was fixed
+       (band 333.5 um), and each group's registers spread over its four
+       lanes.
+     - run 020: every lane region 42.8% to 45.7% at global placement; the
+       region-fill step of C0 in ``make signoff`` and CI
+   * - C2
+     - high
+     - The floorplan script makes the spine the remainder, which with A0's
+       300 um side regions leaves it far too narrow.
+     - Side regions of 60 and 178.56 um from their contents, and the spine
+       takes the rest (508.48 um).
+     - run 020: spine 38.5%, east 35.9%, west 17.5% at global placement
+   * - C3
+     - medium
+     - Rounding a 4:1 core up to whole sites and rows gives a die over the
+       limit (5,316,656 um2).
+     - Outline stated in sites and rows (9,351 by 310) and its die area
+       (5,304,856 um2) computed in the specification before the first run.
+     - the locked goals ``c0_die_area_um2`` and ``c0_aspect_ratio`` in C0's
+       sign-off (run 021)
+   * - C4
+     - medium
+     - Narrowing the side regions gives the band no height, because they sit
+       beside the macro field.
+     - That fallback is not used. Only the street and the ratio give the
+       band height.
+     - as C1

@@ -33,10 +33,13 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 016   clock and spare reports      --         --         --             --         --         (layout of run 010)
 017   release sign-off, A0         +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 018   worst paths, A0 release      +0.134     0.00       +0.253/+0.087  --         --         (layout of run 017)
+019   release bars, A0             +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
+020   C0 routed, ECO (trial 3)     +0.296     0.00       +0.222/+0.074  0          0          3,405,943 um2 (65%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
-Runs 011 to 016 were made on the layout of run 010. Run 017 laid A0 out again
-with the spare clusters moved for the density rule (run 016) and gives
+Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
+is over C0's own core. Runs 011 to 016 were made on the layout of run 010.
+Run 017 laid A0 out again with the spare clusters moved for the density rule (run 016) and gives
 sign-off's own figures for A0 and B0; B0's are in its record.
 
 The only failing setup endpoint of run 002 is the port path to
