@@ -180,7 +180,8 @@ signoff-checks:
 		$(OPENROAD_RUN) scripts/check_floorplan.tcl
 	$(STEP) c0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(C0_LAYOUT)/final.v \
 		SCAN_REPORT=$(C0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_c0_scan
-	$(STEP) c0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(C0_LAYOUT)/final.v SIM_DIR=build/sim_c0_xcheck
+	$(STEP) c0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(C0_LAYOUT)/final.v DESIGN_JSON=$(B0_JSON) \
+		SIM_DIR=build/sim_c0_xcheck
 	$(STEP) c0-tm2 python3 scripts/tm2_spacing.py $(C0_LAYOUT)/final.gds
 	$(STEP) c0-equiv $(MAKE) --no-print-directory c0-equiv
 
