@@ -9,13 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-# A0 floorplan (floorplan settings and log); the DEF gives the core and the macro row
-LANES = 24
-LANE_SHARE = 0.72
-MACRO_HALO = 2.88
-SIDE_WIDTH = {"west": 300.0, "east": 300.0}
-SPINE = (2175.52, 2924.00)
-MACRO_TOP = 1177.60
+SRAM_LEF = os.path.join("ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
 NUMBER = r"-?\d+\.\d+"
 OUTPUT_PIN = re.compile(rf"^\s+(\d+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+([\^v])\s+(\S+)\s+\((.+)\)$")
@@ -253,7 +247,7 @@ def read_def(path, instances, driver_pins):
     """Placement of the given instances, and the nets on the given driver pins with their routed length."""
     places = {}
     nets = {}
-    geometry = {"macro_bottom": None, "rows": []}
+    geometry = {"macros": [], "rows": []}
     section = None
     statement = []
     with open(need(path)) as stream:
@@ -289,7 +283,7 @@ def read_def(path, instances, driver_pins):
                 read_net(whole, number, path, driver_pins, nets)
     if "dbu" not in geometry or "die" not in geometry or not geometry["rows"]:
         raise ReadError(f"{path}: no UNITS, DIEAREA or ROW lines")
-    if geometry["macro_bottom"] is None:
+    if not geometry["macros"]:
         raise ReadError(f"{path}: no fixed macro")
     missing = sorted(set(instances) - set(places))
     if missing:
@@ -298,7 +292,7 @@ def read_def(path, instances, driver_pins):
     missing = sorted(set(driver_pins) - found)
     if missing:
         raise ReadError(f"{path}: no net on {len(missing)} driver pins, first {missing[0]}")
-    return places, nets, floorplan(geometry)
+    return places, nets, geometry
 
 
 def read_component(whole, number, path, instances, places, geometry):
@@ -309,9 +303,7 @@ def read_component(whole, number, path, instances, places, geometry):
         raise ReadError(f"{path}:{number}: cannot read component")
     name = unescape(match[1])
     if match[3] == "FIXED" and match[2].startswith("RM_"):
-        bottom = int(match[5])
-        if geometry["macro_bottom"] is None or bottom < geometry["macro_bottom"]:
-            geometry["macro_bottom"] = bottom
+        geometry["macros"].append((name, match[2], int(match[4]), int(match[5]), match[6]))
     if name in instances:
         places[name] = (int(match[4]), int(match[5]), match[2])
 
@@ -367,34 +359,120 @@ def routed_length(whole, number, path):
     return length
 
 
-def floorplan(geometry):
+def read_macro_sizes(masters, lef_paths):
+    """Outline (width, height) in um of every master, from the LEF files given or the PDK's SRAM library."""
+    if not lef_paths:
+        root = os.environ.get("PDK_ROOT")
+        if not root:
+            raise ReadError("PDK_ROOT is not set and no --lef given, the macro sizes are unknown")
+        lef_paths = [os.path.join(root, SRAM_LEF, f"{master}.lef") for master in sorted(masters)]
+    sizes = {}
+    for path in lef_paths:
+        current = None
+        with open(need(path)) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    current = fields[1]
+                elif len(fields) == 2 and fields[0] == "END" and fields[1] == current:
+                    current = None
+                elif fields and fields[0] == "SIZE" and current is not None:
+                    if len(fields) != 5 or fields[2] != "BY" or fields[4] != ";":
+                        raise ReadError(f"{path}:{number}: cannot read SIZE line")
+                    try:
+                        sizes[current] = (float(fields[1]), float(fields[3]))
+                    except ValueError:
+                        raise ReadError(f"{path}:{number}: cannot read SIZE line")
+    missing = sorted(set(masters) - set(sizes))
+    if missing:
+        raise ReadError(f"no SIZE of {', '.join(missing)} in {', '.join(lef_paths)}")
+    return sizes
+
+
+def floorplan(geometry, sizes, lanes, share):
+    """Core, macro row, spine, side regions and lane band, laid out as the floorplan step makes them."""
+    if lanes < 1 or not 0 < share <= 1:
+        raise ReadError(f"{lanes} lanes with a lane share of {share}, "
+                        f"expected at least one lane and a share in (0, 1]")
     dbu = geometry["dbu"]
-    left = min(row[0] for row in geometry["rows"]) / dbu
-    right = max(row[0] + row[2] * row[3] for row in geometry["rows"]) / dbu
-    bottom = min(row[1] for row in geometry["rows"]) / dbu
-    macro_bottom = geometry["macro_bottom"] / dbu
-    side_bottom = macro_bottom - MACRO_HALO
-    plan = {"dbu": dbu, "left": left, "right": right, "bottom": bottom, "macro_bottom": macro_bottom,
-            "side_bottom": side_bottom, "band_top": bottom + LANE_SHARE * (side_bottom - bottom),
-            "lane_width": (right - left) / LANES}
-    if not left < SPINE[0] < SPINE[1] < right:
-        raise ReadError("spine lies outside the core of this DEF, the floorplan constants are not its own")
-    return plan
+    rows = [(x / dbu, y / dbu, (x + count * step) / dbu) for x, y, count, step in geometry["rows"]]
+    left = min(row[0] for row in rows)
+    right = max(row[2] for row in rows)
+    bottom = min(row[1] for row in rows)
+    heights = sorted({row[1] for row in rows})
+    row_height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0.0)
+    if row_height <= 0:
+        raise ReadError("fewer than two row heights in the DEF, cannot tell the row height")
+
+    # outlines; a quarter turn swaps the master's width and height
+    boxes = []
+    for name, master, x, y, orientation in geometry["macros"]:
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        elif orientation not in ("N", "S", "FN", "FS"):
+            raise ReadError(f"macro {name}: orientation {orientation!r}")
+        boxes.append((x / dbu, y / dbu, x / dbu + width, y / dbu + height, name))
+    macro_bottom = min(box[1] for box in boxes)
+    macro_top = max(box[3] for box in boxes)
+    if not left <= min(box[0] for box in boxes) < max(box[2] for box in boxes) <= right + 1e-6:
+        raise ReadError("a macro lies outside the rows of the DEF")
+
+    # macro columns (macros overlapping in x) and the gaps between them
+    columns = []
+    for x0, _, x1, _, _ in sorted(boxes):
+        if columns and x0 < columns[-1][1]:
+            columns[-1][1] = max(columns[-1][1], x1)
+        else:
+            columns.append([x0, x1])
+    if len(columns) < 2:
+        raise ReadError("fewer than two macro columns, there is no spine")
+    gaps = sorted(((second[0] - first[1], first[1], second[0]) for first, second in zip(columns, columns[1:])),
+                  reverse=True)
+    if len(gaps) > 1 and gaps[0][0] - gaps[1][0] < row_height:
+        raise ReadError(f"two gaps between macro columns are about as wide ({gaps[0][0]:.2f} and "
+                        f"{gaps[1][0]:.2f} um), cannot tell the spine")
+
+    # Rows stop a halo short of every macro. The nearest row end gives the halo to within a
+    # site, and exactly at a macro edge on the site grid, which the placed x of a macro is.
+    halo = None
+    for x0, y0, x1, y1, _ in boxes:
+        for row_x0, row_y, row_x1 in rows:
+            if row_y + row_height <= y0 or row_y >= y1:
+                continue
+            if row_x1 <= x0:
+                halo = x0 - row_x1 if halo is None else min(halo, x0 - row_x1)
+            if row_x0 >= x1:
+                halo = row_x0 - x1 if halo is None else min(halo, row_x0 - x1)
+    if halo is None:
+        raise ReadError("no row beside a macro, cannot tell the macro halo")
+    for x0, y0, x1, y1, name in boxes:
+        for row_x0, row_y, row_x1 in rows:
+            if row_x0 < x1 and row_x1 > x0 and row_y < y1 + halo - 1e-6 and row_y + row_height > y0 - halo + 1e-6:
+                raise ReadError(f"row at ({row_x0:.2f}, {row_y:.2f}) um lies within {halo:.2f} um of {name}, "
+                                f"cannot tell the macro halo")
+    side_bottom = macro_bottom - halo
+
+    return {"dbu": dbu, "left": left, "right": right, "bottom": bottom, "macro_bottom": macro_bottom,
+            "macro_top": macro_top, "halo": halo, "side_bottom": side_bottom,
+            "band_top": bottom + share * (side_bottom - bottom), "lanes": lanes, "share": share,
+            "lane_width": (right - left) / lanes, "west_edge": columns[0][0], "east_edge": columns[-1][1],
+            "spine": (gaps[0][1], gaps[0][2]), "columns": len(columns)}
 
 
 def region(plan, x, y):
-    column = max(0, min(LANES - 1, int((plan["right"] - x) / plan["lane_width"])))
+    column = max(0, min(plan["lanes"] - 1, int((plan["right"] - x) / plan["lane_width"])))
     if y < plan["band_top"]:
         return f"lane {column}"
     if y < plan["side_bottom"]:
         return f"strip above lane {column}"
-    if x < plan["left"] + SIDE_WIDTH["west"]:
+    if x < plan["west_edge"]:
         return "west region"
-    if x >= plan["right"] - SIDE_WIDTH["east"]:
+    if x >= plan["east_edge"]:
         return "east region"
-    if SPINE[0] <= x <= SPINE[1]:
+    if plan["spine"][0] <= x < plan["spine"][1]:
         return "spine"
-    if y >= MACRO_TOP:
+    if y >= plan["macro_top"]:
         return "street above the macros"
     return "channel between macros"
 
@@ -612,7 +690,7 @@ def print_endpoints(title, rows, ports):
     print()
 
 
-def report(files, layout, count, margins):
+def report(files, layout, count, margins, lanes, share):
     setup_slacks, ports = read_table(files["setup_table"])
     hold_slacks, hold_ports = read_table(files["hold_table"])
     setup_all = endpoints(setup_slacks, [("max", "setup"), ("max", "output setup")], count)
@@ -653,8 +731,10 @@ def report(files, layout, count, margins):
             if point["kind"] == "output":
                 previous = point
     instances = {instance_of(pin) for pin in drivers} | {worst["start"], worst["end"]}
-    places, nets, plan = read_def(layout, instances,
-                                  set(drivers) | {driver["pin"] for driver, _ in measured})
+    places, nets, geometry = read_def(layout, instances,
+                                      set(drivers) | {driver["pin"] for driver, _ in measured})
+    sizes = read_macro_sizes({macro[1] for macro in geometry["macros"]}, files["lef"])
+    plan = floorplan(geometry, sizes, lanes, share)
     nets_by_pin = {}
     for name, net in nets.items():
         for pin in net["pins"]:
@@ -738,6 +818,10 @@ def report(files, layout, count, margins):
     print(f"    load   {longest['load']} at ({load_xy[0]:.2f}, {load_xy[1]:.2f}) um, {region(plan, *load_xy)}")
     print(f"  places are cell origins (lower left) from {layout}; lane band below y {plan['band_top']:.2f} um, "
           f"strip to y {plan['side_bottom']:.2f} um, lanes {plan['lane_width']:.2f} um wide")
+    print(f"  floorplan from the DEF: {len(geometry['macros'])} macros in {plan['columns']} columns, "
+          f"y {plan['macro_bottom']:.2f} to {plan['macro_top']:.2f} um, halo {plan['halo']:.2f} um; "
+          f"west region to x {plan['west_edge']:.2f} um, spine {plan['spine'][0]:.2f} to {plan['spine'][1]:.2f} um, "
+          f"east region from x {plan['east_edge']:.2f} um; {plan['lanes']} lanes, lane share {plan['share']}")
     print()
 
     print("  stage  cell                          type               step ns  wire ns  cell ns  load fF  "
@@ -766,6 +850,11 @@ def main():
     parser.add_argument("--hold-table")
     parser.add_argument("--spef")
     parser.add_argument("--sdc")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF with the macro masters (default: the PDK's SRAM library under PDK_ROOT)")
+    parser.add_argument("--lanes", type=int, default=24, help="lane regions across the core")
+    parser.add_argument("--lane-share", type=float, default=0.72,
+                        help="part of the south band, below the macro halo, that the lane regions take")
     arguments = parser.parse_args()
     slow = os.path.join(arguments.signoff, "timing", "func", "slow_1p08V_125C")
     fast = os.path.join(arguments.signoff, "timing", "func", "fast_1p32V_m40C")
@@ -776,12 +865,14 @@ def main():
         "hold_table": arguments.hold_table or os.path.join(fast, "sta.tsv"),
         "spef": arguments.spef or os.path.join(arguments.signoff, "parasitics", "slow_1p08V_125C.spef"),
         "sdc": arguments.sdc or os.path.join(slow, "effective.sdc"),
+        "lef": arguments.lef,
     }
     # nothing is printed unless every input was read
     text = io.StringIO()
     try:
         with contextlib.redirect_stdout(text):
-            report(files, arguments.layout, arguments.count, (arguments.setup_margin, arguments.hold_margin))
+            report(files, arguments.layout, arguments.count, (arguments.setup_margin, arguments.hold_margin),
+                   arguments.lanes, arguments.lane_share)
     except ReadError as error:
         print(f"worst_paths: FAIL, {error}", file=sys.stderr)
         return 1
