@@ -208,15 +208,15 @@ views of both macros.
 Views
 -----
 
-``make views`` writes the views of both revisions, ``make views-a0`` those of
+``make views`` writes the views of every revision, ``make views-a0`` those of
 A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
 ``build/views/b0``. Each reads the routed database and the DEF that the layout
 wrote with it. The views follow the database by a hash of its contents and
 never start the layout, so a revision whose database is missing fails. The
-same rules serve C0 as ``make views-c0`` (``build/views/c0``), which
-``make views`` does not run yet. The views are built, not committed, and
-``SHA256SUMS`` in each folder lists them. With ``make -j2 views`` the views of
-both revisions took 151 s.
+same rules write C0's views with ``make views-c0`` into ``build/views/c0``,
+and ``make views`` writes those of all three revisions. The views are built,
+not committed, and ``SHA256SUMS`` in each folder lists them. With ``make -j2``
+the views of A0 and B0 took 151 s, and C0's alone took 93 s.
 
 ============================  ==============================================================
 file                          contents and how it was made
@@ -324,3 +324,39 @@ shift one (no ``scan_out`` arcs).
 The B0 views come from the B0 database by the same steps. Its abstract came
 out byte for byte equal to A0's in the views run, since B0 changes only metal
 and vias inside the outline, and its cell name is also ``psync``.
+
+Revision C0
+-----------
+
+C0 is a full-layer stepping with B0's function, laid out again in a smaller
+outline for a chip with the same neighbours (PSYNC specification, Revision
+C0). Its ports, their edges and layers, the supply scheme, the constraints
+and the clocks are those of A0 and B0. What the chip sees differently is the
+outline, where the pins fall on each edge, the number of supply straps, and
+the timing figures.
+
+The die is 4,498.08 x 1,179.36 um (5,304,856 um2, a ratio of 3.81), with a
+core of 4,488.48 x 1,171.80 um and A0's core margins. The spine, over which
+the top and bottom pins stand, lies between x 1,935.52 and 2,444.00 um. The
+counts, layers and spans below come from C0's abstract in the views run.
+
+======  ===========================================  =====  ======  ======================
+edge    ports                                        pins   layer   span (um)
+======  ===========================================  =====  ======  ======================
+top     ``fft_*``, ``bs_*``                          60     Metal4  x 2,155.68 to 2,443.68
+bottom  ``res_*``, ``clk_core``, ``rst_core_n``      29     Metal4  x 2,249.28 to 2,443.68
+left    ``fe_*``, ``clk_fe``, ``rst_fe_n``           51     Metal3  y 122.22 to 202.86
+right   ``cfg_*``, ``scan_*``, ``test_mode``         103    Metal3  y 39.06 to 1,115.94
+======  ===========================================  =====  ======  ======================
+
+``clk_core`` is the westmost pin of the bottom edge (x 2,249.28) and
+``clk_fe`` stands at y 160.86 on the left edge. The TopMetal1 straps keep
+A0's width, pitch and offset from the core's west edge, so there are fewer of
+them: ``VDD`` has 108 shapes, 99 of them the full core height and 9 of them
+16 um long over the SRAMs' supply bands, and ``VSS`` has 75, all full
+height. The chip's TopMetal2 grid must join every one of them, as for A0.
+
+C0's views are written by ``make views-c0`` and checked as A0's are. In the
+views run the mean clock-to-output of its functional models was 2.311 ns
+(slow), 1.428 ns (typ) and 0.934 ns (fast) over 222 arcs, and 2.356 ns,
+1.460 ns and 0.959 ns over 254 arcs in its shift models.

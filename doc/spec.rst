@@ -572,3 +572,9 @@ full clusters on every other lane-band point of the even grid rows, and small
 clusters elsewhere. The B0 changes are logic in C0, so no full clusters stand
 beside their flops. C0 has 420 clusters, 2.01% of the standard-cell area, and
 every cell lies within 70.2 um of one (run 020).
+
+C0's repair also buffers every wire longer than 2 mm. ``test_mode`` reaches
+the reset bypass in the west region and one in the middle of the strip on a
+single net from its port buffer at the east edge, 4.8 mm long, whose far-end
+slew the flow's estimate passed and sign-off read at 3.3 ns against the
+2.5 ns limit (run 020).
