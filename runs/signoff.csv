@@ -31,3 +31,21 @@ psync_b0,setup_slack_ns,0.133884
 psync_b0,synth_cells,53642
 psync_b0,timed_endpoints,56076
 psync_b0,wire_length_um,5.51755e+06
+psync_c0,bench_search_cycles,54341
+psync_c0,bench_search_passes,8
+psync_c0,c0_aspect_ratio,3.814
+psync_c0,c0_die_area_um2,5.30486e+06
+psync_c0,cell_area_um2,1.14507e+06
+psync_c0,core_area_um2,5.2596e+06
+psync_c0,die_area_um2,5.30486e+06
+psync_c0,excepted_endpoints,17948
+psync_c0,exceptions,10
+psync_c0,hold_slack_ns,0.075073
+psync_c0,max_delays_ns,8.333
+psync_c0,period_ns,8.333
+psync_c0,power_mw,88.2248
+psync_c0,search_cycles_six_passes,40755.8
+psync_c0,setup_slack_ns,0.307997
+psync_c0,synth_cells,53642
+psync_c0,timed_endpoints,56056
+psync_c0,wire_length_um,5.37166e+06
