@@ -35,6 +35,7 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 018   worst paths, A0 release      +0.134     0.00       +0.253/+0.087  --         --         (layout of run 017)
 019   release bars, A0             +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 020   C0 routed, ECO (trial 3)     +0.296     0.00       +0.222/+0.074  0          0          3,405,943 um2 (65%)
+021   whole sign-off of C0, PASS   +0.308     0.00       +0.221/+0.075  --         0          3,405,943 um2 (65%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
