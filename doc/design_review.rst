@@ -273,8 +273,9 @@ the findings F8 to F12. None of them misses a target of the specification.
    * - F8
      - medium
      - Neither revision was run against the sign-off's release bars.
-     - Whole release runs of A0 and B0 on the release layouts.
-     - run 019
+     - Whole release runs of A0 and B0 on the release layouts, and of all
+       three revisions in the clean ``make signoff``.
+     - run 019 (A0), run 022 (A0, B0 and C0)
    * - F9
      - medium
      - The only run that catches a wrong negative limit of the loop
@@ -282,14 +283,15 @@ the findings F8 to F12. None of them misses a target of the specification.
      - The long ``loop_limits`` run is a step of ``make signoff`` for A0 and
        for B0's patched RTL, with its wall time in the step log. The hand run
        on the mutant build stays as its record (``tb/README.rst``).
-     - run 019 (215 s and 196 s, both passing)
+     - run 019 (215 s and 196 s, both passing), steps of run 022
    * - F10
      - medium
      - ``make views`` wrote no shift-mode Liberty, so the chip could not time
        scan shift through the block.
      - Shift models at the three corners for every revision, each in a
        session of its own, with checks against the functional models.
-     - ``make views`` check of A0, B0 and C0 (run 021)
+     - the views check, seen to fail on three altered copies of the A0
+       views (integration notes, Views); C0's views in run 021
    * - F11
      - low
      - The record of run 017 named folders of the build machine.

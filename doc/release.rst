@@ -1,9 +1,16 @@
-PSYNC release 1.0
+PSYNC release 1.1
 =================
 
-Release 1.0 is the commit whose figures the README gives. It hands over two
-revisions of the block, A0 and its metal-only respin B0, both built by one
-``make signoff`` from a clean checkout and signed off in run 017.
+Release 1.1 is the commit whose figures the README gives. It hands over three
+revisions of the block, all built by one ``make signoff`` from a clean
+checkout and signed off with the sign-off's release bars in run 022. A0 and B0
+are release 1.0's layouts, unchanged. C0 is new: B0's function as a
+full-layer stepping in an outline 19% smaller than A0's.
+
+Release 1.0 handed over A0 and B0 (run 017). Release 1.1 adds C0, the release
+bars for all three revisions, the long loop-limit run in ``make signoff``,
+shift-mode timing models, and the items of the review of release 1.0
+(PSYNC design review, Reading of release 1.0).
 
 Contents
 --------
@@ -12,16 +19,19 @@ Contents
 item                           where
 =============================  ==============================================================
 RTL of A0                      ``rtl/``, one module a file, frozen at commit 6e7a257
-B0 RTL and bench change        ``eco/rtl.patch`` and ``eco/tb.patch``, applied by make to copies
-testbench                      ``tb/``, runs listed in ``design.json`` and ``eco/design.json``
+B0 and C0 RTL, B0 bench        ``eco/rtl.patch`` and ``eco/tb.patch``, applied by make to copies
+testbench                      ``tb/``, held as released; runs in ``design.json`` and
+                               ``eco/design.json``
 reference model and cases      ``model/``, ``tests/cases/`` (generated)
 formal proofs of survivors     ``tests/formal/mutant_proofs.py``
 constraints                    ``constraints/psync.sdc``, func and shift modes
 synthesis, equivalence         ``tools/``
-layout flow                    ``flow/``, driven by the Makefile
+layout flow                    ``flow/``, driven by the Makefile; A0's settings in
+                               ``flow/settings``, C0's changes to them in ``flow/settings/c0``
 B0 ECO stage                   ``flow/b0.mk``, ``flow/b0_eco.tcl``
+C0 layout                      ``flow/c0.mk``
 spares used by B0              ``eco/spares_used.rst`` (generated)
-sign-off configuration         ``signoff/``
+sign-off configuration         ``signoff/``, one file for each revision
 documents                      specification, interface, design review, integration notes
 run records                    ``runs/``
 =============================  ==============================================================
@@ -29,38 +39,42 @@ run records                    ``runs/``
 What make builds and hands over
 -------------------------------
 
-``make signoff`` writes the layouts to ``build/psync/`` (A0) and
-``build/psync_b0/`` (B0): ``final.gds``, ``final.def``, ``final.odb`` and
-``final.v`` in each. The sign-off reports go to ``build/signoff/psync/`` and
-``build/signoff/psync_b0/`` (``report.json`` with every figure), and the own
+``make signoff`` writes the layouts to ``build/psync/`` (A0),
+``build/psync_b0/`` (B0) and ``build/psync_c0/`` (C0): ``final.gds``,
+``final.def``, ``final.odb`` and ``final.v`` in each. The sign-off reports go
+to ``build/signoff/psync/``, ``build/signoff/psync_b0/`` and
+``build/signoff/psync_c0/`` (``report.json`` with every figure), and the own
 checks' logs and exit codes to ``build/signoff/steps/``. The equivalence
-reports of both final netlists are in ``build/psync/eqcheck/final/`` and
-``build/psync_b0/eqcheck/final-b0/``, the layer XOR report in
-``build/psync_b0/reports/layer_xor.rpt``. ``make views`` writes the views of
-both revisions to ``build/views/a0/`` and ``build/views/b0/``, as the
-integration notes describe. No built file is committed.
+reports of the final netlists are in the ``eqcheck`` folder of each layout,
+and B0's layer XOR report in ``build/psync_b0/reports/layer_xor.rpt``.
+``make views`` writes the views of the three revisions to
+``build/views/a0/``, ``b0/`` and ``c0/``, as the integration notes describe.
+No built file is committed.
 
 How it was checked
 ------------------
 
-Run 017 cloned the repository into an empty folder, linked an empty build
-folder and ran ``make signoff SIGNOFF_FLAGS=--record``. That built A0 from the
-RTL to GDS, synthesized the patched B0 RTL, ran the B0 ECO on A0's final
-database, ran the whole sign-off of A0 and then of B0, and beside them the
-own checks of both revisions (floorplan, spare and scan rules on the routed
-layout, bound assertions, scan shift, four-state reset checks, TopMetal2
-spacing, complete equivalence proofs of the final netlists, and B0's layer
-XOR with its probe). Its record is ``runs/017-release.rst``. CI
-(``bash scripts/ci.sh``) runs the function checks of both revisions, the
-layout through placement, the placed netlist's proof and the early sign-off
-of both revisions at every landing.
+Run 022 cloned the repository into an empty folder beside the project's
+locked files, linked an empty build folder and ran ``make signoff
+SIGNOFF_FLAGS=--release``. That built A0 from the RTL to GDS, synthesized the
+patched RTL, ran the B0 ECO on A0's final database, laid C0 out from the
+patched netlist, ran the whole sign-offs of A0, B0 and C0 one after another,
+each with the release bars, and beside them the own checks of the three
+revisions: the floorplan, spare and scan rules on the routed layout, C0's
+region fill at placement, the bound assertions and the long loop-limit run,
+scan shift, four-state reset checks, TopMetal2 spacing, complete equivalence
+proofs of the final netlists, B0's layer XOR with its probe, and the clock
+arrivals of each revision on its sign-off's parasitics. Its record is
+``runs/022-release.rst``. CI (``bash scripts/ci.sh``) runs the function checks
+of A0 and B0, the layouts of A0 and C0 through placement, the placed
+netlists' proofs and the early sign-offs of all three at every landing.
 
 Not run for this release
 ------------------------
 
-* ``signoff run --release`` of either revision. Two more whole runs of about
-  80 minutes each did not fit after run 017, and the release bars were
-  therefore not applied.
 * The sign-off's DRC density rules (its DRC notes that density was not
-  checked), and the stricter antenna deck of the sign-off notes.
-* A shift-mode timing model. Shift timing ships as its SDC only.
+  checked), and the stricter antenna deck of the sign-off notes. Release runs
+  also leave out the kit's extra DRC rules for a block of this size. C0's
+  run 021 and A0's and B0's run 017 ran them.
+* Timing of the change between shift and capture through the views, which
+  hold ``scan_en`` and ``test_mode`` constant.

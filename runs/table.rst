@@ -36,10 +36,12 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 019   release bars, A0             +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 020   C0 routed, ECO (trial 3)     +0.296     0.00       +0.222/+0.074  0          0          3,405,943 um2 (65%)
 021   whole sign-off of C0, PASS   +0.308     0.00       +0.221/+0.075  --         0          3,405,943 um2 (65%)
+022   release 1.1, clean, PASS     +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
-is over C0's own core. Runs 011 to 016 were made on the layout of run 010.
+is over C0's own core. Run 022's row is A0's; its record gives B0's and C0's,
+which equal runs 017 and 021. Runs 011 to 016 were made on the layout of run 010.
 Run 017 laid A0 out again with the spare clusters moved for the density rule (run 016) and gives
 sign-off's own figures for A0 and B0; B0's are in its record.
 
