@@ -45,8 +45,7 @@ What make builds and hands over
 to ``build/signoff/psync/``, ``build/signoff/psync_b0/`` and
 ``build/signoff/psync_c0/`` (``report.json`` with every figure), and the own
 checks' logs and exit codes to ``build/signoff/steps/``. The equivalence
-reports of the final netlists are in the ``eqcheck`` folder of each layout,
-and B0's layer XOR report in ``build/psync_b0/reports/layer_xor.rpt``.
+reports of the final netlists lie beside each layout, and B0's layer XOR report in ``build/psync_b0/reports/layer_xor.rpt``.
 ``make views`` writes the views of the three revisions to
 ``build/views/a0/``, ``b0/`` and ``c0/``, as the integration notes describe.
 No built file is committed.

@@ -26,4 +26,4 @@ EQ_C0_JOB ?= final
 .PHONY: c0-equiv
 c0-equiv: b0-sources
 	$(MAKE) --no-print-directory equiv-final DESIGN_JSON=$(B0_JSON) EQ_FINAL=$(EQ_C0_NETLIST) \
-		EQ_DIR=$(C0_LAYOUT)/eqcheck EQ_FINAL_JOB=$(EQ_C0_JOB)
+		EQ_DIR=$(C0_LAYOUT)/equivalence EQ_FINAL_JOB=$(EQ_C0_JOB)

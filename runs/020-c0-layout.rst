@@ -19,7 +19,7 @@ trial  change                            placed WNS  global      routed         
                                                      route
 =====  ================================  ==========  ==========  =========================  ============================
 1      outline, street 50 um, side        +0.49 ns   +0.334 ns,  router stopped             macro columns 1.44 um off
-       regions 60 and 180 um, group                  99 edges    (DRT-0073)                 the strap pitch
+       regions 60 and 180 um, group                  99 edges    (a pin without access)     the strap pitch
        registers spread over four lanes              over
 2      east region 178.56 um              +0.59 ns   +0.148 ns,  0 violations; +0.250 ns,   max slew failed at two pins
                                                      78 edges    hold +0.084 ns              in a partial sign-off

@@ -56,8 +56,8 @@ netlists are proved equal to it.
 | verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures |
 
 The figures are those of run 022 (`runs/022-release.rst`), made at commit
-464a148, whose tree differs from this commit's only in documents and run
-records. `runs/signoff.csv` holds A0's and B0's figures from run 017 and C0's
+464a148, whose tree differs from this commit's only in documents, run
+records and the name of the folder that C0's equivalence proof writes to. `runs/signoff.csv` holds A0's and B0's figures from run 017 and C0's
 from run 021, and run 022's record check found every figure of the three
 revisions within its bounds of them. The A0 and B0 layouts of run 022 are
 those of release 1.0 (equal DEF files and GDS digests with time stamps
@@ -69,8 +69,8 @@ steps, and the layer XOR from the B0 step of the same run.
 
 `make signoff` puts each revision's GDS and final netlist in
 `build/psync/` (A0), `build/psync_b0/` (B0) and `build/psync_c0/` (C0), as
-`final.gds` and `final.v`. The complete equivalence results are in
-`eqcheck/` under each of those folders, and the sign-off reports in
+`final.gds` and `final.v`. The complete equivalence results lie beside each
+layout (`tools/README.rst` names the targets), and the sign-off reports in
 `build/signoff/psync/`, `psync_b0/` and `psync_c0/`. `make views` builds the
 hand-off views of all three (GDS, LEF, Liberty of the functional and shift
 modes at three corners, netlist, SPEF, SDC of each mode), which the
