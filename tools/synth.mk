@@ -12,12 +12,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 synth: $(SYNTH_DIR)/psync.v
 
-# Synthesis reruns when the sources, their list, LANES, the constraints or this script
-# change in content, not in date. The stamp lies beside the folder, which each run empties.
+# Synthesis reruns when the sources, their list, LANES, the core period, the constraints
+# or this script change in content, not in date. The stamp lies beside the folder, which each run empties.
 SYNTH_STAMP := $(SYNTH_DIR).sha256
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_FILES) $(LANES)"; sha256sum $(RTL_FILES) constraints/psync.sdc tools/synth.tcl; } > $@.new
+	@{ echo "$(RTL_FILES) $(LANES) $(CORE_PERIOD)"; sha256sum $(RTL_FILES) constraints/psync.sdc tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 # Without LANES the parameter of the RTL stands.

@@ -42,6 +42,9 @@ link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 set psync_mode func
+if {[info exists env(CORE_PERIOD)] && $env(CORE_PERIOD) ne ""} {
+    set psync_core_period $env(CORE_PERIOD)
+}
 read_sdc -read_dir /opt/signoff constraints/psync.sdc
 
 synthesize -stages $out/stages
