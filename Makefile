@@ -21,7 +21,7 @@ stamp = $(BUILD)/stamps/$(1).sha256
 define stamp_rule
 $(call stamp,$(1)): FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ echo "core period $(or $(CORE_PERIOD),8.333)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
@@ -36,10 +36,12 @@ include flow/c0.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
-# A level other than A0 names the folder of its own settings, which are read after A0's.
+# A level other than A0 names the folders of its own settings, which are read after A0's,
+# and may name its functional core period (8.333 ns when unset).
 FLOW_SETTINGS ?=
-export FLOW_SETTINGS
-settings = flow/settings/$(1).tcl $(if $(FLOW_SETTINGS),$(wildcard $(FLOW_SETTINGS)/$(1).tcl))
+CORE_PERIOD ?=
+export FLOW_SETTINGS CORE_PERIOD
+settings = flow/settings/$(1).tcl $(foreach dir,$(FLOW_SETTINGS),$(wildcard $(dir)/$(1).tcl))
 
 STAGES := floorplan place cts grt route eco
 

@@ -8,12 +8,23 @@ if {$::psync_mode ni {func shift}} {
 }
 set shift [expr {$::psync_mode eq "shift"}]
 
+# Each level's mode table gives the functional core period, which also bounds the
+# crossings and the reset ports. The layout flow and synthesis pass D0's. Without it
+# the period is that of the 120 MHz revisions.
+if {![info exists ::psync_core_period]} {
+    set ::psync_core_period 8.333
+}
+if {![string is double -strict $::psync_core_period] || $::psync_core_period <= 0} {
+    error "psync_core_period must be a period in ns, not $::psync_core_period"
+}
+set function_period $::psync_core_period
+
 # clocks
 if {$shift} {
     set core_period 40.0
     set fe_period 40.0
 } else {
-    set core_period 8.333
+    set core_period $function_period
     set fe_period 18.084
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -32,8 +43,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # test pins
 if {$shift} {
-    # Shift: every scan flop takes its scan input, and the clock gates pass the clock.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift: scan_en is left free, so that its change from shift to capture and back is
+    # timed at every scan flop and clock gate. Its budget is set with the scan pins below.
     # Shift: the reset ports bypass the synchronizers, whose flops are shifted like the rest.
     set_case_analysis 1 [get_ports test_mode]
 } else {
@@ -98,10 +109,24 @@ port_budget output $core $scan [get_ports -filter "direction == output" $core_ch
 port_budget input $fe $scan [get_ports {scan_in[15]}]
 port_budget output $fe $scan [get_ports {scan_out[15]}]
 
+# scan enable, shift only: it reaches the flops and chain outputs of both clocks
+if {$shift} {
+    set enable [get_ports scan_en]
+    port_budget input $core $scan $enable
+    set_input_delay {*}$fe -max $scan -add_delay $enable
+    set_input_delay {*}$fe -min 0.0 -add_delay $enable
+    # Each input delay of scan_en holds for the flops and chain outputs of its own clock,
+    # as every chain pin is timed against its chain's clock. Across, one clock's budget
+    # would meet the other clock's tree, whose arrival differs by about 1.4 ns.
+    set_false_path -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
+    # The same for the core budget against the flops of clk_fe.
+    set_false_path -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
+}
+
 # correction handshake
 # The request and the held words cross to clk_fe and the acknowledge crosses back, each
 # into a two-flop synchronizer or behind one, so the receiving side has two of its own
-# cycles. We bound the wire and logic of each crossing instead of timing it.
+# cycles. The wire and logic of each crossing are bounded instead of timed.
 # Synthesis keeps the units as levels of hierarchy and the layout is flat, so the
 # names match on full_name with ? for the level separator. Only the data pins are
 # named, to keep scan paths into these flops timed.
@@ -111,11 +136,11 @@ set to_fe [get_pins -filter "name == D" -of_objects [concat \
 set to_core [get_pins -filter "name == D" -of_objects \
     [get_cells -hierarchical * -filter {full_name =~ u_cdc?u_acknowledge_sync?first*}]]
 # Request and held words to clk_fe: at most one core period of wire and logic.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $to_fe
+set_max_delay $function_period -ignore_clock_latency -from [get_clocks clk_core] -to $to_fe
 # Request and held words to clk_fe: no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_core] -to $to_fe
 # Acknowledge to clk_core: at most one core period of wire and logic.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_fe] -to $to_core
+set_max_delay $function_period -ignore_clock_latency -from [get_clocks clk_fe] -to $to_core
 # Acknowledge to clk_core: no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_fe] -to $to_core
 
@@ -124,6 +149,6 @@ set_false_path -hold -from [get_clocks clk_fe] -to $to_core
 # synchronizers, and in shift every flop, while the tester holds them high.
 set resets [get_ports {rst_core_n rst_fe_n}]
 # Reset ports: at most one core period of wire to every reset pin they reach.
-set_max_delay 8.333 -ignore_clock_latency -from $resets
+set_max_delay $function_period -ignore_clock_latency -from $resets
 # Reset ports: an asynchronous assert has no removal check.
 set_false_path -hold -from $resets

@@ -7,6 +7,11 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# the level's functional core period for the constraints, 8.333 ns when unset
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set psync_core_period $::env(CORE_PERIOD)
+}
+
 set thread_count 8
 set_thread_count $thread_count
 

@@ -10,8 +10,9 @@ VIEW_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 .PHONY: views views-a0 views-b0 views-c0
 views: views-a0 views-b0 views-c0
 
-# One revision's views: $(1) is its folder name, $(2) its routed database. A revision
-# whose database is missing fails here rather than starting its layout.
+# One revision's views: $(1) is its folder name, $(2) its routed database and $(3) its
+# functional core period, if not 8.333 ns. A revision whose database is missing fails
+# here rather than starting its layout.
 define revision_views
 $(eval folder := $(VIEWS)/$(1))
 $(eval database := $(folder)/work/database.sha256)
@@ -24,6 +25,7 @@ views-$(1): $(if $(wildcard $(2)),$(folder)/logs/check.log)
 	@cat $(folder)/SHA256SUMS
 
 $(folder)/%: THREADS := $(VIEW_THREADS)
+$(folder)/%: CORE_PERIOD := $(3)
 
 # The views follow the database through a stamp of its contents. Naming the database
 # as a prerequisite would let make rerun the layout rule behind it, for example the B0

@@ -31,9 +31,15 @@ proc read_corner {corner} {
   }
 }
 
+# the level's functional core period, 8.333 ns when unset
+proc core_period {} {
+  expr {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne "" ? $::env(CORE_PERIOD) : 8.333}
+}
+
 proc read_mode {mode sdc} {
   set ::clock_tree_built 1
   set ::psync_mode $mode
+  set ::psync_core_period [core_period]
   read_sdc $sdc
 }
 
@@ -363,8 +369,8 @@ switch -- $view {
           $compared ${design}_$corner [expr {100 * $worst}] $worst_pin [expr {100 * $tolerance}] [lrange $unmatched 0 9]]
     }
 
-    # Shift models: every chain input has setup and hold arcs, every chain output a
-    # clock-to-output arc.
+    # Shift models: every chain input and the scan enable have setup and hold arcs,
+    # every chain output a clock-to-output arc.
     foreach corner $corners {
       if {![dict exists $shift_arcs $corner]} continue
       set types {}
@@ -374,7 +380,7 @@ switch -- $view {
       }
       set untimed {}
       dict for {name direction} $ports {
-        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+        if {![string match scan_in* $name] && ![string match scan_out* $name] && $name ne "scan_en"} continue
         set needed [expr {$direction eq "input" ? {setup_rising hold_rising} : {rising_edge}}]
         foreach type $needed {
           if {![dict exists $types $name $type]} { lappend untimed "$name $type" }
@@ -383,24 +389,27 @@ switch -- $view {
       verdict shift_scan_$corner [expr {![llength $untimed]}] "untimed: [lrange $untimed 0 9]"
     }
 
-    # constraints of each mode
-    foreach {mode core_period scan_enable} {func 8.333 0 shift 40 1} {
+    # Constraints of each mode. In shift the scan enable is free and has input delays.
+    foreach {mode clock_period scan_enable} [list func [core_period] 0 shift 40 free] {
       set file [open $views/${design}_$mode.sdc]
       set clock 0
-      set case 0
+      set case [expr {$scan_enable eq "free"}]
+      set enable_delays 0
       set drivers 0
       while {[gets $file line] >= 0} {
         if {[regexp {^create_clock -name clk_core -period ([0-9.]+) } $line -> period]} {
-          set clock [expr {$period == $core_period}]
+          set clock [expr {$period == $clock_period}]
         }
         if {[regexp {^set_case_analysis ([01]) \[get_ports \{?scan_en\}?\]} $line -> value]} {
-          set case [expr {$value == $scan_enable}]
+          set case [expr {$value eq $scan_enable}]
         }
+        if {[regexp {^set_input_delay .*\[get_ports \{?scan_en\}?\]} $line]} { incr enable_delays }
         if {[string match {set_driving_cell *} $line]} { incr drivers }
       }
       close $file
-      verdict sdc_$mode [expr {$clock && $case && $drivers}] \
-        "clk_core period $core_period: $clock, scan_en at $scan_enable: $case, drivers: $drivers"
+      set delays_ok [expr {$scan_enable eq "free" ? $enable_delays > 0 : $enable_delays == 0}]
+      verdict sdc_$mode [expr {$clock && $case && $delays_ok && $drivers}] \
+        "clk_core period $clock_period: $clock, scan_en $scan_enable: $case, scan_en input delays $enable_delays, drivers: $drivers"
     }
   }
 

@@ -37,6 +37,7 @@ proc measure {mode corner report} {
   # The SPEF goes in ahead of the constraints, whose port budgets read the clock arrivals.
   read_spef [spef_of $corner]
   set ::psync_mode $mode
+  if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} { set ::psync_core_period $::env(CORE_PERIOD) }
   set ::clock_tree_built 1
   read_sdc $sdc
 

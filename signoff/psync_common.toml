@@ -1,15 +1,5 @@
-# Modes, port budgets, macros, crossings and scan of both revisions
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/psync.sdc"]
-vars = { psync_mode = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/psync.sdc"]
-vars = { psync_mode = "shift" }
+# Port budgets, macros, crossings and scan of every revision. The modes, which carry
+# each level's core period, stand in the level's own files.
 
 # Port budgets that the specification leaves to the implementation. Clock and reset
 # pins have the drivers of the other pins. In shift the tester drives and strobes every
