@@ -155,9 +155,9 @@ stage at ``res_offset_valid``.
 Fine timing
 -----------
 
-We call a timing offset tau samples positive when bin n arrives multiplied by
-exp(-j 2 pi (n - 16,384) tau / N). Such an offset turns each product by
-+2 pi Dx tau / N, so the
+A timing offset of tau samples is called positive when bin n arrives
+multiplied by exp(-j 2 pi (n - 16,384) tau / N). Such an offset turns each
+product by +2 pi Dx tau / N, so the
 phase theta of C(o*) gives tau = theta N / (2 pi Dx). The phase is found by
 CORDIC vectoring on x = C_I(o*), y = C_Q(o*), with the angle z as a 16-bit
 binary angle (65,536 for a full turn), all arithmetic in two's complement wide
@@ -223,10 +223,17 @@ R+8         group maximum of four lanes
 R+9         strip maximum
 R+10        best over passes
 R+11        ``res_offset``, ``res_lock`` and ``res_offset_valid`` registered
+R+12        reserve, the latest edge that the testbench accepts
 ==========  ===========================================================
 
 The requirement is 13 cycles from the final pass's last read to the winning
-offset, so two cycles are held in reserve. The phase estimator starts at
+offset. The testbench holds the design to one cycle less than that. It counts
+from the edge that takes ``search_start``, two edges before the first read, so
+with N read cycles the final read R is edge N + 1 of its count. A result
+registered at R+k is counted as N + k + 3, since the bench samples it at the
+next edge and its rounding adds one. The bench fails a count above N + 15, and
+the design's R+11 counts as N + 14, so exactly one cycle, R+12, is held in
+reserve. The phase estimator starts at
 ``res_offset_valid`` and takes 16 iterations and a scaling step, so
 ``res_timing_valid`` follows ``res_offset_valid`` by at most 24 cycles.
 
@@ -417,7 +424,7 @@ equalizer to the south. The starting utilization is 52%, which fixes the
 outline at RTL freeze from the scan netlist, spares included; the outline
 never grows after that.
 
-We derived it from the placement of the scan netlist at 24 lanes on the trial
+It was derived from the placement of the scan netlist at 24 lanes on the trial
 outline of 4,880 x 1,220 um (run 006 of the run records). That placement holds
 1,106,505 um2 of standard cells (the netlist with its flops swapped for scan
 flops, 27,720 um2 of spare clusters, the reset and scan-enable trees and the

@@ -38,7 +38,7 @@ Core area = (1,106,505 + 2,260,873) / 0.52 = 6,475,727 um2. At 4:1 that is
 The cell area includes what placement adds to the scan netlist: the reset
 tree, the repair cells and the scan buffers, 103,325 um2 together. Without
 them the scan netlist with its spares comes to 1,003,180 um2 and would have
-given a core of about 6,277,000 um2. We took the larger figure, so the block
+given a core of about 6,277,000 um2. The larger figure was taken, so the block
 keeps room for the clock tree, the hold cells and the ECO.
 
 The floorplan settings hold the core size, and the die is derived from it.

@@ -3,9 +3,9 @@ Run 011: A0 under the frozen outline, and B0 on the first layout
 
 The RTL freeze fixed the outline, so the specification's limits now carry a
 goal on the die area, at most 6,534,630 um2 (the 5,099.52 x 1,281.42 um die).
-We ran the whole sign-off of the first A0 layout again with that goal and
-renewed ``runs/signoff.csv`` from it (``--record``), at commit 1d0a562 on the
-layout of run 010.
+The whole sign-off of the first A0 layout was run again with that goal, and
+``runs/signoff.csv`` was renewed from it (``--record``), at commit 1d0a562 on
+the layout of run 010.
 
 ::
 
@@ -28,7 +28,7 @@ B0 on the first layout
 
 The first B0 database (run 014) then went through a whole run of
 ``signoff/psync_b0.toml``. Every check up to ``rtl`` passed, frozen
-included (17 of 17 items). We stopped the run during DRC and LVS, because
+included (17 of 17 items). The run was stopped during DRC and LVS, because
 the new spare-density rule of the routed-layout check had failed on the A0
 layout underneath (run 016): full clusters held 0.19% of the lane band's rows
 against 0.71% in the spine. The spare placement was changed (specification,

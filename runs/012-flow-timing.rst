@@ -20,9 +20,9 @@ built from.
 Cause
 -----
 
-We timed the flow's own database on sign-off's SPEF files of the same
-layout, compared the flow's SPEF with sign-off's net by net, and changed one
-thing at a time. Four differences account for the gap:
+The flow's own database was timed on sign-off's SPEF files of the same
+layout, the flow's SPEF was compared with sign-off's net by net, and one
+thing was changed at a time. Four differences account for the gap:
 
 - Via resistance. The platform's RC script sets every via layer to 2 ohms
   for the wire estimates, and the floorplan stage writes that value into the
@@ -184,7 +184,7 @@ wires. The paths into the copies have room: ``range_omin[3]`` to
 
 Released from the east region, the spine's copies would move the crossing
 onto their paths from the register file, which have about 6.9 ns to spare,
-and would bring them closer to ``frame_arm``. We did not make that change. The A0 layout is signed off, and its worst path
+and would bring them closer to ``frame_arm``. That change was not made. The A0 layout is signed off, and its worst path
 (``u_peak.result_q[0]`` to ``u_phase.y[24]``, +0.218 ns) does not pass
 through the copies, so the move would not raise the block's slack. B0 is a
 metal-only ECO, so placement stays as it is. For a layout that is placed

@@ -11,8 +11,8 @@ cleared in the store's write register, so the 13 wr_index bits of u_diff reach
 bus_data[15:0] of u_store through a decoder and a mux per bit. The loop filter's
 step becomes loop_gate_enable AND result_lock, so the lock flag of u_peak reaches
 the enable of the loop's clock gate (u_loop.u_state_gate.u_cell, pin GATE) and
-the D input of u_loop.corr_update through one AND gate. We read the slack of
-these paths in A0 to see whether the gates and their wires fit, before any
+the D input of u_loop.corr_update through one AND gate. The slack of these
+paths was read in A0 to see whether the gates and their wires fit, before any
 spare was touched.
 
 The timing is that of the sign-off on the A0 layout at commit 1d44b07, with its

@@ -22,7 +22,7 @@ What is proved
 --------------
 
 Both final jobs make the same claim as the placed-netlist job of the test
-command (``make equiv-scan``). We read its report and the checker's log to
+command (``make equiv-scan``). Its report and the checker's log were read to
 pin the claim down:
 
 =====================  ========================================================
@@ -86,8 +86,8 @@ final, equivalence checker         not run                       4,465 of 4,465 
 =================================  ============================  =============================
 
 The two checks count differently. Sign-off's RTL check counts register bits,
-and ours counts outputs and macro and clock-gate pins with the registers
-free, so the figures are not comparable point for point.
+and the equivalence checker counts outputs and macro and clock-gate pins with
+the registers free, so the figures are not comparable point for point.
 
 The B0 netlist was the one written at 22:50 UTC (SHA-256 starting
 ``5631c8110a74``). Its ECO cells (the lock AND, the 16 DC muxes and their
@@ -123,7 +123,7 @@ no reset is named and the checker finds no run from power-up on which the
 designs part. Either way the target fails, and the log names the differing
 points and the suspect cells. With the whole patch the log names only 4 of
 the 17 points, all bits of the store's write register. To see the loop's
-part, we ran A0's final netlist against a copy of the RTL with only the loop
+part, A0's final netlist was run against a copy of the RTL with only the loop
 change applied, which named the two loop points above. The DC clear alone was
 not run, so the other 13 points of the whole patch are not known by name.
 The checker's lines of these runs are kept with the equivalence scripts.

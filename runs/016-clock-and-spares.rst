@@ -5,13 +5,13 @@ These figures are of the first A0 layout (run 010). The spare-density miss
 found here led to the new spare placement of run 017, whose floorplan step
 reports the regions again.
 
-Two figures of the final layout had no report of our own. The sign-off's skew
-and insertion figures count the registers only, not the SRAM clock pins, and
-no check showed that full spare clusters are densest among the lanes, as the
-specification says (Spare cells). The spare density is now a rule of
-``scripts/check_floorplan.tcl``, which ``make signoff`` runs on the routed
-layout. The clock arrivals come from ``scripts/clock_report.tcl``, which reads
-the sign-off's parasitics and so runs after the sign-off.
+Two figures of the final layout had no report from the project's own scripts.
+The sign-off's skew and insertion figures count the registers only, not the
+SRAM clock pins, and no check showed that full spare clusters are densest
+among the lanes, as the specification says (Spare cells). The spare density is
+now a rule of ``scripts/check_floorplan.tcl``, which ``make signoff`` runs on
+the routed layout. The clock arrivals come from ``scripts/clock_report.tcl``,
+which reads the sign-off's parasitics and so runs after the sign-off.
 
 Both were run on ``build/psync/final.def`` with the parasitics that the whole
 sign-off run of that layout extracted into ``build/signoff/psync/parasitics``.
@@ -187,9 +187,9 @@ script in ``build/h_chk`` (not part of the project):
 Not checked
 -----------
 
-The clock figures are of our own definition and are not compared with the
-sign-off's skew and latency figures, which count differently. The typical
-corner was not run. The spare-density rule compares regions as wholes, so a
-dense patch of the lane band next to a sparse one is not seen. The rule was
-not run on a layout where the lane band legitimately comes out densest, only
-on the edited copy above.
+The clock figures are of the project's own definition and are not compared
+with the sign-off's skew and latency figures, which count differently. The
+typical corner was not run. The spare-density rule compares regions as wholes,
+so a dense patch of the lane band next to a sparse one is not seen. The rule
+was not run on a layout where the lane band legitimately comes out densest,
+only on the edited copy above.

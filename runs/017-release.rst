@@ -70,12 +70,12 @@ full clusters, lane band   0.19% (spine 0.71%)   0.32% (spine 0.13%)
 
 Setup moved by 0.084 ns, within the record's 2% of the period (0.167 ns).
 The worst path now runs inside the peak search, from
-``u_peak.group_magnitude[81]`` to ``u_peak.strip_magnitude[20]``. We did
-not trace which moved cells cost the 0.084 ns. Every other figure moved by less than 2%, except the
+``u_peak.group_magnitude[81]`` to ``u_peak.strip_magnitude[20]``. Which
+moved cells cost the 0.084 ns was not traced. Every other figure moved by less than 2%, except the
 shift-mode setup and the IR drop, which are not among the record's main
 figures.
 
-The clock report of our own (``scripts/clock_report.tcl``, on the sign-off's
+The project's own clock report (``scripts/clock_report.tcl``, on the sign-off's
 parasitics) gives, in func at the slow corner, the flops at 2.018 to
 2.276 ns, the port registers at 2.072 to 2.197 ns and the 16 SRAM clock pins
 at 1.210 to 1.639 ns, so every SRAM is clocked 0.379 ns ahead of the

@@ -7,14 +7,14 @@ cause untraced. This run lists the worst setup and hold endpoints of that
 layout by unit and takes the worst setup path apart: what it is made of and
 where it runs on the floorplan.
 
-We read the timing that the whole release sign-off of A0 wrote to
+The run read the timing that the whole release sign-off of A0 wrote to
 ``build/signoff/a0_release/timing``, in func mode the path report
 ``setup.rpt`` and the slack table ``sta.tsv`` of the slow corner and
-``hold.rpt`` and ``sta.tsv`` of the fast corner. For the wires we also read
-that sign-off's slow-corner SPEF (``parasitics``) and the constraints it
-applied (``effective.sdc``). The layout is ``build/psync/final.def``, which
-is byte-identical to the sign-off's own copy. The sign-off was still running
-its later checks when we read its timing.
+``hold.rpt`` and ``sta.tsv`` of the fast corner. For the wires the run also
+read that sign-off's slow-corner SPEF (``parasitics``) and the constraints the
+sign-off applied (``effective.sdc``). The layout is ``build/psync/final.def``,
+which is byte-identical to the sign-off's own copy. The sign-off was still
+running its later checks when its timing was read.
 The tables below were printed by a new script, on one thread, in 7 s
 (``scripts/worst_paths.py``):
 
@@ -30,10 +30,10 @@ comparison.
 How the script reads the sign-off
 ---------------------------------
 
-The slack table has one row per endpoint and path group, and we keep every
-endpoint's worst row. Setup counts the ``setup`` and ``output setup`` rows.
-Recovery and removal are left out (the worst recovery slack is +1.243 ns).
-A unit is the first name of the hierarchy, with a generate instance such as
+The slack table has one row per endpoint and path group, and every endpoint's
+worst row is kept. Setup counts the ``setup`` and ``output setup`` rows.
+Recovery and removal are left out (the worst recovery slack is +1.243 ns). A
+unit is the first name of the hierarchy, with a generate instance such as
 ``gen_lane[9].u_lane`` counted whole. Top-level cells count as ``top`` and
 ports as ``port``. The path report holds only five paths per group, so the
 tables come from the slack table, and the report's worst path must match the
@@ -42,7 +42,7 @@ table's worst endpoint and slack.
 The path report prints only the cells' output pins, the launch clock pin and
 the endpoint pin. Every step of the data path is therefore the wire into a
 cell and the cell's own delay together, and only the last wire (to the
-endpoint) stands alone. We estimate the wire of each net as the Elmore delay
+endpoint) stands alone. The wire of each net is estimated as the Elmore delay
 on the sign-off's SPEF, from the driver to the path's load, times the late
 derate of 1.05 in the constraints. The pins' capacitance is the report's
 ``Cap`` less the SPEF's wire and is spread evenly over the net's loads,
@@ -169,7 +169,7 @@ peak registers over the group's four lanes, so ``group_magnitude[81]``
 moves to lane 12. Where the peak search's logic lands in C0, and what this
 path then costs, can only be read from a C0 sign-off. This script can take
 one with ``--signoff`` and ``--def`` once the region constants are C0's.
-We did not look into why the SRAM inputs have the least hold margin, nor
+The run did not look into why the SRAM inputs have the least hold margin, nor
 at what C0 does to them.
 
 Failing inputs
@@ -203,8 +203,8 @@ sign-off's files, the others with ``sed`` and ``awk`` into ``build/h_wp``.
 Not traced or not checked
 -------------------------
 
-* The cause of the 0.084 ns drop is still not traced. We did not time the
-  path with run 010's cell sizes, nor find why the repair sized the
+* The cause of the 0.084 ns drop is still not traced. The run did not time
+  the path with run 010's cell sizes, nor find why the repair sized the
   inverters down.
 * Per-stage wire delays are estimates, checked only where the report gives
   a wire alone. The path's largest estimate (56 ps) is just above the

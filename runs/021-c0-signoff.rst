@@ -92,9 +92,9 @@ three corners pass the corner-order, arc and scan-pin checks.
 Worst paths
 -----------
 
-We listed the worst func endpoints of this sign-off and took its worst setup
-path apart, as run 018 did for A0's release layout. The script now takes the
-macro row, the spine and the side regions from the layout itself. The SRAM
+The run listed the worst func endpoints of this sign-off and took its worst
+setup path apart, as run 018 did for A0's release layout. The script now takes
+the macro row, the spine and the side regions from the layout itself. The SRAM
 placements in the DEF give the macro columns, and the masters' outlines come
 from the PDK's SRAM LEF. Only the lane count (24) and the lane share (0.72)
 remain options, and C0 uses the defaults:
@@ -243,8 +243,8 @@ Not traced or not checked
   that the sign-off applied, these inputs are timed against the clock pin of
   one register (``gen_bank[9].u_bank.read_data[33]`` in C0,
   ``u_bcast.quarter_data[11]`` in A0). The margin therefore follows the
-  clock arrival at that register and at ``u_fft_rx``, and we did not compare
-  the two clock trees.
+  clock arrival at that register and at ``u_fft_rx``, and the two clock trees
+  were not compared.
 * The halo is read from the row ends beside the macros, so it is exact only
   to within a site (0.48 um). It comes out as the floorplan setting, 2.88
   um, in both layouts. Over every cell of A0's layout, the derived regions

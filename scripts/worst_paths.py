@@ -658,8 +658,8 @@ def wire_of(driver, load, nets_by_pin, parasitics, report_cap, derate):
     loads = [pin for pin in rc["pins"] if pin != rc["driver"]]
     if load not in rc["pins"]:
         raise ReadError(f"{load} is not on net {name}")
-    # The report's load less the SPEF's wire is what the pins add. Without the Liberty we
-    # do not know each pin's part, so it is split evenly over the loads.
+    # The report's load less the SPEF's wire is what the pins add. Without the Liberty
+    # each pin's part is not known, so it is split evenly over the loads.
     pin_total = report_cap * 1e-15 - rc["total"]
     if pin_total < -0.05e-15:
         raise ReadError(f"net {name}: report's load {report_cap} fF is below its wire capacitance")
