@@ -117,10 +117,15 @@ if {$shift} {
     set_input_delay {*}$fe -min 0.0 -add_delay $enable
     # Each input delay of scan_en holds for the flops and chain outputs of its own clock,
     # as every chain pin is timed against its chain's clock. Across, one clock's budget
-    # would meet the other clock's tree, whose arrival differs by about 1.4 ns.
-    set_false_path -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
-    # The same for the core budget against the flops of clk_fe.
-    set_false_path -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
+    # would meet the other clock's tree, whose arrival differs by about 1.4 ns, so the
+    # cross pairs are bounded by one shift period from the tester's edge instead.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
+    # clk_fe budget to clk_core flops: held by the core budget, no hold check across.
+    set_false_path -hold -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
+    # Core budget to clk_fe flops: bounded by one shift period, as above.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
+    # Core budget to clk_fe flops: held by the clk_fe budget, no hold check across.
+    set_false_path -hold -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
 }
 
 # correction handshake
