@@ -33,6 +33,7 @@ include eco/b0.mk
 include flow/b0.mk
 include flow/views.mk
 include flow/c0.mk
+include flow/d0.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
@@ -112,8 +113,8 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-offs of A0, B0 and C0, one after another, and beside them the
-# project's own checks of the three revisions: C0's region fill at placement, the
+# The whole sign-offs of A0, B0, C0 and D0, one after another, and beside them the
+# project's own checks of the four revisions: the region fill of C0 and D0 at placement, the
 # floorplan, scan and spare rules on the routed layout, the bound assertions and the long loop-limit run, the scan
 # shift through every chain, the four-state reset check of the RTL and of the final
 # netlist, TopMetal2 spacing, the complete equivalence proof of the final netlist,
@@ -124,14 +125,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
 SIGNOFF_OUT_C0 ?= build/signoff/psync_c0
+SIGNOFF_OUT_D0 ?= build/signoff/psync_d0
 STEP_DIR ?= build/signoff/steps
 export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
-SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks
+SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
-	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv
+	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
+	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -141,7 +144,7 @@ LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
 LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
-signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0
 	rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
 	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -156,6 +159,9 @@ signoff-runs:
 	$(STEP) c0-signoff signoff run signoff/psync_c0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_C0)
 	$(STEP) c0-clocks env CLOCK_DEF=$(C0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_C0)/parasitics \
 		CLOCK_OUT=$(C0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) d0-signoff signoff run signoff/psync_d0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_D0)
+	$(STEP) d0-clocks env CLOCK_DEF=$(D0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_D0)/parasitics \
+		CLOCK_OUT=$(D0_LAYOUT)/reports/clocks CORE_PERIOD=$(D0_PERIOD) $(OPENROAD_RUN) scripts/clock_report.tcl
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -186,6 +192,20 @@ signoff-checks:
 		SIM_DIR=build/sim_c0_xcheck
 	$(STEP) c0-tm2 python3 scripts/tm2_spacing.py $(C0_LAYOUT)/final.gds
 	$(STEP) c0-equiv $(MAKE) --no-print-directory c0-equiv
+	$(STEP) d0-regions $(MAKE) --no-print-directory d0-region-fill
+	$(STEP) d0-floorplan env BUILD=$(D0_LAYOUT) CHECK_DEF=$(D0_LAYOUT)/final.def FLOW_SETTINGS="$(D0_SETTINGS)" \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) d0-bind $(MAKE) --no-print-directory bench-bind DESIGN_JSON=$(D0_JSON) SIM_DIR=$(D0_SIM_DIR) \
+		SIM_BIND="$(B0_SRC)/tb/psync_bind.sv $(B0_SRC)/tb/psync_bind_b0.sv"
+	$(STEP) d0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT) \
+		DESIGN_JSON=$(D0_JSON) SIM_DIR=$(D0_SIM_DIR)
+	$(STEP) d0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(D0_LAYOUT)/final.v \
+		SCAN_REPORT=$(D0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_d0_scan
+	$(STEP) d0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(D0_JSON) SIM_DIR=build/sim_d0_xcheck
+	$(STEP) d0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(D0_LAYOUT)/final.v DESIGN_JSON=$(D0_JSON) \
+		SIM_DIR=build/sim_d0_xcheck
+	$(STEP) d0-tm2 python3 scripts/tm2_spacing.py $(D0_LAYOUT)/final.gds
+	$(STEP) d0-equiv $(MAKE) --no-print-directory d0-equiv
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench, C0 placement
+# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench, C0 and D0 placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -113,6 +113,24 @@ c0_early_signoff() {
     --out "$out/signoff-c0-early"
 }
 
+d0_function_checks() {
+  make b0-sources &&
+    signoff_partial_of signoff/psync_d0.toml "$out/d0.verdict" --only lock,design,bench --out "$out/signoff-d0"
+}
+
+d0_layout() {
+  make d0-place
+}
+
+d0_equivalence() {
+  make d0-equiv EQ_D0_NETLIST=build/psync_d0/place.v EQ_D0_JOB=placed
+}
+
+d0_early_signoff() {
+  signoff_partial_of signoff/psync_d0.toml "$out/d0-early.verdict" --early build/psync_d0/place.def \
+    --out "$out/signoff-d0-early"
+}
+
 step model model_check
 step cases cases_current
 step function function_checks
@@ -142,6 +160,18 @@ else
     failed=$((failed + 1))
     failures+=("$name")
     echo "FAIL $name: no placed C0 layout to check"
+  done
+fi
+step d0 d0_function_checks
+step d0-layout d0_layout
+if [ -f build/psync_d0/place.def ]; then
+  step d0-equivalence d0_equivalence
+  step d0-early d0_early_signoff
+else
+  for name in d0-equivalence d0-early; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name: no placed D0 layout to check"
   done
 fi
 
