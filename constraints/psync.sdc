@@ -109,23 +109,11 @@ port_budget output $core $scan [get_ports -filter "direction == output" $core_ch
 port_budget input $fe $scan [get_ports {scan_in[15]}]
 port_budget output $fe $scan [get_ports {scan_out[15]}]
 
-# scan enable, shift only: it reaches the flops and chain outputs of both clocks
+# Scan enable, shift only. The tester drives it against the same edge as both clocks,
+# so one budget against the core clock's registers times it at the flops and chain
+# outputs of both clocks, each through its own tree.
 if {$shift} {
-    set enable [get_ports scan_en]
-    port_budget input $core $scan $enable
-    set_input_delay {*}$fe -max $scan -add_delay $enable
-    set_input_delay {*}$fe -min 0.0 -add_delay $enable
-    # Each input delay of scan_en holds for the flops and chain outputs of its own clock,
-    # as every chain pin is timed against its chain's clock. Across, one clock's budget
-    # would meet the other clock's tree, whose arrival differs by about 1.4 ns, so the
-    # cross pairs are bounded by one shift period from the tester's edge instead.
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
-    # clk_fe budget to clk_core flops: held by the core budget, no hold check across.
-    set_false_path -hold -from [get_clocks clk_fe] -through $enable -to [get_clocks clk_core]
-    # Core budget to clk_fe flops: bounded by one shift period, as above.
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
-    # Core budget to clk_fe flops: held by the clk_fe budget, no hold check across.
-    set_false_path -hold -from [get_clocks clk_core] -through $enable -to [get_clocks clk_fe]
+    port_budget input $core $scan [get_ports scan_en]
 }
 
 # correction handshake
