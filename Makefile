@@ -42,6 +42,11 @@ SETUP := flow/setup.tcl flow/settings.tcl
 FLOW_SETTINGS ?=
 CORE_PERIOD ?=
 export FLOW_SETTINGS CORE_PERIOD
+
+# A level that must fit another's slot names that layout's placed DEF, whose signal
+# pins it takes (PIN_REFERENCE). Its floorplan and placement follow that file's content.
+PIN_REFERENCE ?=
+export PIN_REFERENCE
 settings = flow/settings/$(1).tcl $(foreach dir,$(FLOW_SETTINGS),$(wildcard $(dir)/$(1).tcl))
 
 STAGES := floorplan place cts grt route eco
@@ -61,12 +66,12 @@ gds: $(BUILD)/final.gds
 
 # Each stage reads the database of the one before it, so a change reruns the flow from
 # the stage whose inputs it touches.
-$(eval $(call stamp_rule,floorplan,$(SDC) $(SETUP) $(call settings,floorplan) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stamp_rule,floorplan,$(SDC) $(SETUP) $(call settings,floorplan) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PIN_REFERENCE)))
 $(BUILD)/floorplan.odb: $(NETLIST) $(call stamp,floorplan)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(eval $(call stamp_rule,place,$(SETUP) $(call settings,place) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl))
+$(eval $(call stamp_rule,place,$(SETUP) $(call settings,place) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl $(PIN_REFERENCE)))
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(call stamp,place)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
@@ -118,7 +123,8 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 # floorplan, scan and spare rules on the routed layout, the bound assertions and the long loop-limit run, the scan
 # shift through every chain, the four-state reset check of the RTL and of the final
 # netlist, TopMetal2 spacing, the complete equivalence proof of the final netlist,
-# and for B0 the layer XOR against A0 with its probe. The clock arrivals read each
+# for B0 the layer XOR against A0 with its probe, and for D0 its abstract's pins
+# against C0's. The clock arrivals read each
 # sign-off's parasitics, so they follow it. Every step runs and keeps its log in
 # STEP_DIR, and the target fails if any step failed or left no status.
 SIGNOFF_FLAGS ?=
@@ -134,7 +140,7 @@ SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clo
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
-	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv
+	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -206,6 +212,7 @@ signoff-checks:
 		SIM_DIR=build/sim_d0_xcheck
 	$(STEP) d0-tm2 python3 scripts/tm2_spacing.py $(D0_LAYOUT)/final.gds
 	$(STEP) d0-equiv $(MAKE) --no-print-directory d0-equiv
+	$(STEP) d0-pins $(MAKE) --no-print-directory d0-pins
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -5,8 +5,11 @@ D0_JSON := d0/design.json
 D0_PERIOD := 7.692
 D0_SETTINGS := flow/settings/c0 flow/settings/d0
 D0_SIM_DIR ?= build/sim_d0
+# D0 drops into C0's slot, so it takes C0's signal pins from C0's placed layout.
+D0_PIN_REFERENCE := $(C0_LAYOUT)/place.def
 D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0_LAYOUT) FLOW_SETTINGS="$(D0_SETTINGS)" CORE_PERIOD=$(D0_PERIOD) \
-	NETLIST=$(D0_LAYOUT)/synth/psync.v DESIGN_JSON=$(D0_JSON) SYNTH_DIR=$(D0_LAYOUT)/synth -o $(D0_JSON)
+	PIN_REFERENCE=$(D0_PIN_REFERENCE) NETLIST=$(D0_LAYOUT)/synth/psync.v DESIGN_JSON=$(D0_JSON) \
+	SYNTH_DIR=$(D0_LAYOUT)/synth -o $(D0_JSON)
 
 .PHONY: d0 d0-synth d0-place d0-equiv
 
@@ -16,15 +19,20 @@ d0-synth: $(B0_SRC)/.rtl
 		CORE_PERIOD=$(D0_PERIOD) $(D0_LAYOUT)/synth/psync.v
 
 # As C0's, the floorplan rules are judged on the final layout.
-d0: d0-synth
+d0: d0-synth c0-place
 	$(D0_MAKE) gds picture region-fill
 	$(D0_MAKE) check CHECK_DEF=$(D0_LAYOUT)/final.def
 
-d0-place: d0-synth
+d0-place: d0-synth c0-place
 	$(D0_MAKE) place region-fill
 
+# D0's abstract against C0's: the outline and every signal pin equal
+.PHONY: d0-pins
+d0-pins: views-c0 views-d0 scripts/compare_pins.py
+	python3 scripts/compare_pins.py --signals-only $(VIEWS)/c0/$(DESIGN).lef $(VIEWS)/d0/$(DESIGN).lef
+
 # any stage or report of D0, such as d0-grt or d0-timing
-d0-%: d0-synth
+d0-%: d0-synth c0-place
 	$(D0_MAKE) $*
 
 # The routed D0 netlist against the patched sources, every compare point proved.

@@ -146,6 +146,12 @@ foreach {side patterns} $pin_sides {
   set_io_pin_constraint -pin_names $ports -region $region
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_reference ne ""} {
+  set names [lmap bterm [[block] getBTerms] {
+    expr {[$bterm getSigType] eq "SIGNAL" && ![string match scan_* [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]
+  puts "floorplan: [place_reference_pins $names] pins placed as in $pin_reference"
+}
 
 # Macros stand inside the core, on the placement grid, apart, and turned as the pair rule says.
 proc check_macros {} {

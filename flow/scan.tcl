@@ -200,6 +200,10 @@ proc clear_of {y taken gap} {
 
 proc place_scan_ports {wanted} {
   global pin_layer_horizontal
+  if {$::pin_reference ne ""} {
+    puts "scan: [place_reference_pins [lmap item $wanted {lindex $item 0}]] ports placed as in $::pin_reference"
+    return
+  }
   set pin_gap 1.68
   set track 0.42
   set die [[block] getDieArea]

@@ -101,6 +101,51 @@ proc write_stage {stage} {
   write_def $build/$stage.def
 }
 
+# Signal pins of another layout's DEF, as {name {layer x y}} with the centre in um. A
+# level that must fit another's slot (PIN_REFERENCE) places its pins where that one has them.
+set pin_reference [expr {[info exists ::env(PIN_REFERENCE)] ? $::env(PIN_REFERENCE) : ""}]
+proc reference_pins {def} {
+  set file [open $def]
+  set units 0
+  set inside 0
+  set name ""
+  set layer ""
+  set pins {}
+  while {[gets $file line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+    if {[string match "PINS *" $line]} {
+      set inside 1
+      continue
+    }
+    if {!$inside} continue
+    if {[string match "END PINS*" $line]} break
+    if {[regexp {^\s*- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> name special]} {
+      set layer ""
+      if {$special ne ""} { set name "" }
+      continue
+    }
+    regexp {\+ LAYER (\S+) \(} $line -> layer
+    if {$name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+      if {$layer eq "" || !$units} { error "pins: cannot read pin $name in $def" }
+      dict set pins $name [list $layer [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      set name ""
+    }
+  }
+  close $file
+  if {!$inside || ![dict size $pins]} { error "pins: no placed signal pin in $def" }
+  return $pins
+}
+
+proc place_reference_pins {names} {
+  set pins [reference_pins $::pin_reference]
+  foreach name $names {
+    if {![dict exists $pins $name]} { error "pins: $name is not in $::pin_reference" }
+    lassign [dict get $pins $name] layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  return [llength $names]
+}
+
 proc block {} { ord::get_db_block }
 proc microns {value} { expr {$value / double([[block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }

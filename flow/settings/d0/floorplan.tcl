@@ -14,3 +14,7 @@ foreach {glob pattern expression} $lane_followers {
   lappend followers $glob $pattern $expression
 }
 set lane_followers $followers
+
+# The strip maximum compares the six group registers across the whole strip, so its
+# registers stand at the strip's centre, in the two lanes that meet there.
+lappend lane_followers u_peak?strip_* {strip_[a-z]+\\?\[([0-9]+)\\?\]} {11 + $index % 2}
