@@ -353,3 +353,113 @@ The plan for C0 was reviewed before its first run and gave the rows C1 to C4.
      - That fallback is not used. Only the street and the ratio give the
        band height.
      - as C1
+
+Reading of release 1.1
+----------------------
+
+A reading of release 1.1 (the C0 records 020 to 022, the constraints, the
+integration notes, the layout picture and C0's flow reports) gave the findings
+G1 to G4. None of them misses a target of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - Both modes held ``scan_en`` constant, so its change from shift to
+       capture was timed nowhere (about 9,000 scan enables and 22 clock-gate
+       test enables), and the shift models had no arc on it.
+     - In shift only ``test_mode`` is held. ``scan_en`` has the scan pins'
+       10 ns budget against the core clock, which times it at the flops of
+       both clocks. A0, B0 and C0 keep their layouts, are signed off again
+       and get new shift views.
+     - run 025 (the shift constraints on all four layouts), the DEF and GDS
+       digests against release 1.1, run 026 (whole sign-offs), the views
+       check (``scan_en`` arcs in every shift model)
+   * - G2
+     - low
+     - Run records, the specification, the bench notes and a script comment
+       spoke as "we".
+     - Rewritten impersonally.
+     - reading of those files
+   * - G3
+     - low
+     - The specification's latency table held two cycles in reserve, where
+       the testbench leaves one.
+     - Table and text corrected, with the relation of the specification's
+       count (from the read edge R) to the bench's (from ``search_start``).
+     - specification (Pipeline and latency)
+   * - G4
+     - medium
+     - Run 021 left untraced why C0's near-critical setup endpoints moved to
+       the lane accumulators and its least hold margin to the FFT-side inputs.
+     - Both moves taken apart against A0's layout.
+     - run 023
+
+Review of revision D0
+---------------------
+
+The plan for D0 was reviewed before its first run, against the held
+testbench and C0's layout timed with D0's period, and gave the rows D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - A second register stage on the read path (a weighting stage in the
+       lanes) fails the bench's result latency on every searched frame, and
+       the weighting stage's flops would fill the fullest lane region to
+       about 55%.
+     - One spare cycle at most, for the strip maximum only, and no stage in
+       the lanes. D0 uses neither.
+     - the held bench on D0's RTL and netlists in D0's sign-off (run 026);
+       region fill at D0's global placement, lanes at most 48.2% (run 024)
+   * - D2
+     - high
+     - The peak search fails first at the group stage
+       (``group_magnitude[76]``, -0.297 ns at 130 MHz on C0's layout),
+       because C0's spread placed the register 440 um from its source lane.
+     - Each group's peak registers in the group's two middle lanes. The
+       strip stage closed without the spare cycle.
+     - run 023 (before), run 024 and D0's sign-off (after)
+   * - D3
+     - high
+     - Splitting a phase estimator iteration costs 16 cycles and fails the
+       bench's 24-cycle check. The loop filter's 23 failing endpoints had no
+       fix.
+     - No iteration split. The one-hot shift select, the two-cycle scaling
+       and a registered loop term were written and passed the bench, but
+       D0's own layout closed these paths without them, so D0 does not carry
+       them.
+     - run 024 (every path closed at sign-off with the unchanged RTL)
+   * - D4
+     - medium
+     - A skid-buffered ``cfg_in_ready`` rises a cycle late, which the bench
+       reports as ready low with no cause.
+     - A ready registered from its next-state value, exact to the cycle, was
+       written and matched the old ready in every cycle of the bench. D0's
+       layout closed the port path without it, so D0 does not carry it.
+     - run 024 (``cfg_in_ready`` port slack met at sign-off)
+   * - D5
+     - medium
+     - The shared constraints hard-coded 8.333 ns, and the ``scan_en``
+       change in the shared shift mode re-times A0, B0 and C0 and changes
+       their shift views, which DEF and GDS digests alone would not show.
+     - The core period and the bounds equal to it come from each level's
+       mode table. The ``scan_en`` change is a stated correction of all three
+       released revisions. Every other shared change is checked by digests,
+       constraints, views and sign-off figures.
+     - runs 025 and 026, the DEF and GDS digests against release 1.1

@@ -125,6 +125,7 @@ ports                      edge    clock       func (ns)     shift (ns)   direct
 ``fe_*``                   left    clk_fe      8.1           10.0         out
 ``scan_*`` chains 0 to 14  right   clk_core    4.6           10.0         in and out
 ``scan_*`` chain 15        right   clk_fe      4.6           10.0         in and out
+``scan_en``                right   clk_core    held low      10.0         in
 =========================  ======  ==========  ============  ===========  ===========
 
 The reset ports have one core period (8.333 ns) of wire to every reset pin
@@ -171,8 +172,12 @@ pin            width  use
 ``scan_out``   16     chain outputs, ``scan_out[15]`` in clk_fe
 =============  =====  ============================================================
 
-In functional mode the chip must hold ``scan_en`` and ``test_mode`` low, and
-in shift mode both high. Each
+In functional mode the chip must hold ``scan_en`` and ``test_mode`` low. In
+shift mode it holds ``test_mode`` high and drives ``scan_en`` within the
+10 ns budget of the table above, against the same tester edge as both clocks.
+The shift constraints time ``scan_en`` at every scan flop, spare flop, clock
+gate test enable and gated chain output, through each clock's own tree, so
+its change from shift to capture and back is timed (run 025). Each
 ``scan_out`` bit is gated by ``scan_en``, so it reads 0 in functional mode. In
 shift mode both clocks run at 25 MHz and the tester holds both resets high.
 The scan shift through all 16 chains of the final netlist passed in run 017.
@@ -253,10 +258,15 @@ of the constraints, so that the chip's own drivers, not the block's assumed
 ``sg13g2_buf_2``, time the input arcs.
 
 The shift models are for timing scan shift through the block at the top.
-They come from the shift constraints, in which ``scan_en`` and ``test_mode``
-are held high and both clocks have a 40 ns period, so the chip uses them in
-its own shift mode with the same two pins held high, and the functional
-models everywhere else. The functional models kept their names, so a model
+They come from the shift constraints, in which ``test_mode`` is held high,
+``scan_en`` is an input with its 10 ns budget and both clocks have a 40 ns
+period, so the chip uses them in its own shift mode, with ``test_mode`` held
+high and ``scan_en`` timed through the models' arcs, and the functional
+models everywhere else. Release 1.2 replaced the shift models and the shift
+constraints of A0, B0 and C0 with ones written from these constraints.
+Release 1.1's held ``scan_en`` high, so they had no arc on it. The layouts
+did not change, and A0's and B0's functional models, functional constraints,
+abstracts, netlists and GDS copies kept their digests (run 025). The functional models kept their names, so a model
 without ``shift`` in its name is always the functional one. The shift models
 add the clock-to-output arcs of the 16 ``scan_out`` pins, which read 0 in
 functional mode. Their other clock-to-output arcs match the functional
@@ -265,9 +275,10 @@ netlist, the SPEF files and ``psync_shift.sdc`` stays available for shift.
 
 Note these limits of the shift models, all seen in the views run:
 
-- No model has an arc on ``scan_en`` or ``test_mode``, because the
-  constraints of both modes hold them constant. The change between shift and
-  capture is therefore not timed by the views.
+- The shift models have setup and hold arcs on ``scan_en`` at every corner,
+  which the views check requires. No model has an arc on ``test_mode``,
+  because the constraints of both modes hold it constant, and the functional
+  models have none on ``scan_en``, which is held low there.
 - The scan flops check their data input whatever the scan enable, so the
   shift models also carry the setup and hold arcs of the functional inputs,
   and their minimum period is that of the functional paths (8.201 ns for

@@ -257,7 +257,7 @@ Clocks, resets and modes
 =============  =========  ==================================================
 clock          period     use
 =============  =========  ==================================================
-``clk_core``   8.333 ns   everything but the front-end output side
+``clk_core``   8.333 ns   everything but the front-end output side (7.692 ns in D0)
 ``clk_fe``     18.084 ns  front-end correction outputs, asynchronous to core
 both, shift    40 ns      scan shift at 25 MHz
 =============  =========  ==================================================
@@ -282,6 +282,13 @@ stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 flow stitches the chains after the first global placement and drives each
 ``scan_out`` through an AND with ``scan_en``, so the outputs read 0 in
 functional mode as they do in the RTL.
+
+In shift mode only ``test_mode`` is held high. ``scan_en`` is an input with the
+scan pins' 10 ns budget against the core clock, so its change from shift to
+capture and back is timed at every scan flop, every clock gate's test enable
+and the gated chain outputs. The tester drives it against the same edge as both
+clocks, so the one budget also times it at the clk_fe flops through their own
+tree.
 
 Gated register groups are each bank's capture register, the lane accumulators
 of each group of four lanes, the loop filter state and the table load path.
@@ -585,3 +592,59 @@ the reset bypass in the west region and one in the middle of the strip on a
 single net from its port buffer at the east edge, 4.8 mm long, whose far-end
 slew the flow's estimate passed and sign-off read at 3.3 ns against the
 2.5 ns limit (run 020).
+
+Revision D0
+-----------
+
+D0 is C0's speed grade for a premium receiver that must lock sooner. It has
+C0's function, outline, pin sides and pin spans, so either drops into the same
+slot of the cost-down chip, and its core clock runs at 130 MHz (7.692 ns) at
+the slow corner. A full search at 24 lanes takes 54,341 cycles, 418 us against
+C0's 453 us. Everything else holds as in A0: the front-end clock, shift at
+25 MHz, the uncertainties and 5% OCV, and the port budgets in ns, so the
+neighbours keep the time they had and the block gives up the 0.641 ns inside.
+The crossing and reset bounds follow the core period, since the constraints
+take it from each level's mode table.
+
+D0's RTL is B0's patched RTL, unchanged, synthesized again at 7.692 ns. Its
+layout settings are C0's folder, read whole, and D0's own
+(``flow/settings/d0``), which place the peak search's registers. Its flow
+takes every signal pin from C0's placed layout, so the two abstracts have the
+same outline and the same pins. Timed at D0's period, C0's routed layout
+failed 337 endpoints (run 023):
+
+=========================================  =========  ===========
+path                                       endpoints  worst (ns)
+=========================================  =========  ===========
+pattern chain into the lane accumulators   93         -0.333
+lane magnitude to the group maximum        63         -0.297
+configuration inputs into ``u_cfg``        49         -0.178
+group maximum to the strip maximum         48         -0.221
+group broadcast into the accumulators      37         -0.332
+phase estimator into the loop filter       23         -0.291
+differential multiplier                    12         -0.176
+phase estimator step and scaling           8          -0.304
+others                                     4          -0.203
+=========================================  =========  ===========
+
+The group stage failed because C0 spreads each group's peak registers over the
+group's four lanes, which put ``group_magnitude[76]`` 440 um from its source
+lane. D0 places each group's peak registers in the group's two middle lanes
+instead, so none lies more than a lane and a half from the lanes it compares.
+The strip maximum compares the six group registers across the whole strip, so
+its 78 registers stand in lanes 11 and 12, which meet at the core's centre.
+With C0's pins, whose places suit C0's placement rather than D0's, the strip
+stage is D0's worst path and meets by 0.021 ns at sign-off (run 024).
+
+The flow repairs at 7.692 ns, and every path above closed with no change to
+the RTL and no added cycle. The strip stage did not need the one spare cycle,
+the accumulate loop stays one cycle and the lanes hold no new register stage.
+The planned RTL changes (the phase estimator's shift select registered
+one-hot a cycle ahead and its scaling multiply over two cycles, the loop
+step's shifted errors registered, and ``cfg_in_ready`` registered from its
+next state) were written and passed the testbench, but no timing report of
+D0's own layouts called for them, so D0 does not carry them.
+
+The registers moved to the middle lanes raise those lanes' fill at global
+placement to 48.2%, under the 50% bound (run 024). Spares follow C0's rules
+on C0's grid.

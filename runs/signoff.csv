@@ -5,7 +5,7 @@ psync,cell_area_um2,1.1576e+06
 psync,core_area_um2,6.48385e+06
 psync,die_area_um2,6.53463e+06
 psync,excepted_endpoints,17948
-psync,exceptions,10
+psync,exceptions,9
 psync,hold_slack_ns,0.086801
 psync,max_delays_ns,8.333
 psync,period_ns,8.333
@@ -13,7 +13,7 @@ psync,power_mw,87.4791
 psync,search_cycles_six_passes,40755.8
 psync,setup_slack_ns,0.133933
 psync,synth_cells,53710
-psync,timed_endpoints,56076
+psync,timed_endpoints,65062
 psync,wire_length_um,5.50932e+06
 psync_b0,bench_search_cycles,54341
 psync_b0,bench_search_passes,8
@@ -21,7 +21,7 @@ psync_b0,cell_area_um2,1.1576e+06
 psync_b0,core_area_um2,6.48385e+06
 psync_b0,die_area_um2,6.53463e+06
 psync_b0,excepted_endpoints,17948
-psync_b0,exceptions,10
+psync_b0,exceptions,9
 psync_b0,hold_slack_ns,0.086801
 psync_b0,max_delays_ns,8.333
 psync_b0,period_ns,8.333
@@ -29,7 +29,7 @@ psync_b0,power_mw,87.4825
 psync_b0,search_cycles_six_passes,40755.8
 psync_b0,setup_slack_ns,0.133884
 psync_b0,synth_cells,53642
-psync_b0,timed_endpoints,56076
+psync_b0,timed_endpoints,65062
 psync_b0,wire_length_um,5.51755e+06
 psync_c0,bench_search_cycles,54341
 psync_c0,bench_search_passes,8
@@ -39,7 +39,7 @@ psync_c0,cell_area_um2,1.14507e+06
 psync_c0,core_area_um2,5.2596e+06
 psync_c0,die_area_um2,5.30486e+06
 psync_c0,excepted_endpoints,17948
-psync_c0,exceptions,10
+psync_c0,exceptions,9
 psync_c0,hold_slack_ns,0.075073
 psync_c0,max_delays_ns,8.333
 psync_c0,period_ns,8.333
@@ -47,5 +47,5 @@ psync_c0,power_mw,88.2248
 psync_c0,search_cycles_six_passes,40755.8
 psync_c0,setup_slack_ns,0.307997
 psync_c0,synth_cells,53642
-psync_c0,timed_endpoints,56056
+psync_c0,timed_endpoints,65032
 psync_c0,wire_length_um,5.37166e+06
