@@ -26,10 +26,10 @@ d0: d0-synth c0-place
 d0-place: d0-synth c0-place
 	$(D0_MAKE) place region-fill
 
-# D0's abstract against C0's: the outline and every signal pin equal
+# D0's abstract against C0's: the outline and every pin, supplies too, equal
 .PHONY: d0-pins
 d0-pins: views-c0 views-d0 scripts/compare_pins.py
-	python3 scripts/compare_pins.py --signals-only $(VIEWS)/c0/$(DESIGN).lef $(VIEWS)/d0/$(DESIGN).lef
+	python3 scripts/compare_pins.py $(VIEWS)/c0/$(DESIGN).lef $(VIEWS)/d0/$(DESIGN).lef
 
 # any stage or report of D0, such as d0-grt or d0-timing
 d0-%: d0-synth c0-place

@@ -148,7 +148,7 @@ foreach {side patterns} $pin_sides {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 if {$pin_reference ne ""} {
   set names [lmap bterm [[block] getBTerms] {
-    expr {[$bterm getSigType] eq "SIGNAL" && ![string match scan_* [$bterm getName]] ? [$bterm getName] : [continue]}
+    expr {[$bterm getSigType] eq "SIGNAL" && ![regexp {^scan_(in|out)\[} [$bterm getName]] ? [$bterm getName] : [continue]}
   }]
   puts "floorplan: [place_reference_pins $names] pins placed as in $pin_reference"
 }

@@ -49,3 +49,21 @@ psync_c0,setup_slack_ns,0.307997
 psync_c0,synth_cells,53642
 psync_c0,timed_endpoints,65032
 psync_c0,wire_length_um,5.37166e+06
+psync_d0,bench_search_cycles,54341
+psync_d0,bench_search_passes,8
+psync_d0,cell_area_um2,1.14176e+06
+psync_d0,core_area_um2,5.2596e+06
+psync_d0,d0_aspect_ratio,3.814
+psync_d0,d0_die_area_um2,5.30486e+06
+psync_d0,die_area_um2,5.30486e+06
+psync_d0,excepted_endpoints,17948
+psync_d0,exceptions,9
+psync_d0,hold_slack_ns,0.06457
+psync_d0,max_delays_ns,7.692
+psync_d0,period_ns,7.692
+psync_d0,power_mw,94.0993
+psync_d0,search_cycles_six_passes,40755.8
+psync_d0,setup_slack_ns,0.081397
+psync_d0,synth_cells,53716
+psync_d0,timed_endpoints,65032
+psync_d0,wire_length_um,5.37434e+06

@@ -57,8 +57,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="abstract to compare with")
     parser.add_argument("abstract", help="abstract to check")
-    parser.add_argument("--signals-only", action="store_true",
-                        help="leave out the supply pins VDD and VSS")
     args = parser.parse_args()
     try:
         reference_size, reference = read_abstract(args.reference)
@@ -67,11 +65,10 @@ def main():
         print(f"compare_pins: FAIL, {error}")
         return 1
 
-    supplies = {"VDD", "VSS"} if args.signals_only else set()
     problems = []
     if size != reference_size:
         problems.append(f"outline {size[0]} x {size[1]} against {reference_size[0]} x {reference_size[1]}")
-    names = (set(reference) | set(pins)) - supplies
+    names = set(reference) | set(pins)
     for name in sorted(names):
         if name not in pins:
             problems.append(f"{name} missing")
