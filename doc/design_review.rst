@@ -432,9 +432,10 @@ testbench and C0's layout timed with D0's period, and gave the rows D1 to D5.
      - The peak search fails first at the group stage
        (``group_magnitude[76]``, -0.297 ns at 130 MHz on C0's layout),
        because C0's spread placed the register 440 um from its source lane.
-     - Each group's peak registers in the group's two middle lanes. The
-       strip stage closed without the spare cycle.
-     - run 023 (before), run 024 and D0's sign-off (after)
+     - Each group's peak registers in the group's two middle lanes, and the
+       strip registers at the strip's centre. The strip stage closed without
+       the spare cycle (+0.167 ns).
+     - run 023 (before), run 024 and D0's sign-off in run 026 (after)
    * - D3
      - high
      - Splitting a phase estimator iteration costs 16 cycles and fails the
@@ -444,7 +445,8 @@ testbench and C0's layout timed with D0's period, and gave the rows D1 to D5.
        and a registered loop term were written and passed the bench, but
        D0's own layout closed these paths without them, so D0 does not carry
        them.
-     - run 024 (every path closed at sign-off with the unchanged RTL)
+     - run 024 (every path closed at sign-off with the unchanged RTL, by
+       0.27 ns or more)
    * - D4
      - medium
      - A skid-buffered ``cfg_in_ready`` rises a cycle late, which the bench

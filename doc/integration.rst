@@ -368,6 +368,8 @@ them: ``VDD`` has 108 shapes, 99 of them the full core height and 9 of them
 height. The chip's TopMetal2 grid must join every one of them, as for A0.
 
 C0's views are written by ``make views-c0`` and checked as A0's are. In the
-views run the mean clock-to-output of its functional models was 2.311 ns
-(slow), 1.428 ns (typ) and 0.934 ns (fast) over 222 arcs, and 2.356 ns,
-1.460 ns and 0.959 ns over 254 arcs in its shift models.
+views run of release 1.2 the mean clock-to-output of its functional models
+was 2.239 ns (slow), 1.386 ns (typ) and 0.905 ns (fast) over 222 arcs, and
+2.281 ns, 1.415 ns and 0.928 ns over 254 arcs in its shift models. The
+figures that release 1.1 gave here came from views of an earlier C0 database,
+not of C0's release layout (run 025).

@@ -634,7 +634,8 @@ instead, so none lies more than a lane and a half from the lanes it compares.
 The strip maximum compares the six group registers across the whole strip, so
 its 78 registers stand in lanes 11 and 12, which meet at the core's centre.
 With C0's pins, whose places suit C0's placement rather than D0's, the strip
-stage is D0's worst path and meets by 0.021 ns at sign-off (run 024).
+stage meets by 0.167 ns at sign-off, and D0's worst path, from the frame's
+pilot spacing into the store's last address, by 0.081 ns (run 024).
 
 The flow repairs at 7.692 ns, and every path above closed with no change to
 the RTL and no added cycle. The strip stage did not need the one spare cycle,

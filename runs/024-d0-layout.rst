@@ -13,7 +13,7 @@ patched RTL was synthesized again at 7.692 ns (53,732 cells against B0's
 in a folder of its own (``D0_LAYOUT=``), then timed by the timing checks of
 D0's sign-off (``signoff run signoff/psync_d0.toml --only timing -D
 layout=FOLDER``). Each trial was judged at global placement and global route
-before it was routed. The picture ``024-d0-final.png`` is of trial 3, the
+before it was routed. The picture ``024-d0-final.png`` is of trial 3b, the
 release layout.
 
 ===  ================================  ===========  ===========  ===========  ==============
@@ -28,6 +28,8 @@ release layout.
      at the strip's centre
 4    as 3, every wire over 600 um      +0.24        +0.169       not run      not run
      buffered
+3b   as 3, with ``scan_en`` also       +0.24        +0.197       +0.081       +0.065
+     at C0's place (release)
 ===  ================================  ===========  ===========  ===========  ==============
 
 Trial 1: the group registers at their group's centre
@@ -132,6 +134,56 @@ lanes                       lanes                2          -0.123     +0.318
 
 The strip stage did not take the spare cycle, since placement closed it.
 
+Trial 3b: every pin at C0's place
+---------------------------------
+
+The comparison of trial 3's abstract with C0's (``make d0-pins``) failed on
+one pin: ``scan_en`` stood 6.72 um from C0's place, because the floorplan took
+every pin but those named ``scan_*`` from C0 and left the scan ports to the
+chain stitching, which places only ``scan_in`` and ``scan_out``. The floorplan
+now takes every signal pin but the chain ports from C0. The rebuilt layout's
+abstract has C0's outline and all 245 pins, supplies included, with 426 equal
+shapes:
+
+::
+
+  compare_pins: PASS, outline 4498.08 x 1179.36 um, 245 pins and 426 shapes equal
+
+The comparison had failed on trial 1's abstract (203 pins elsewhere), on a
+copy of C0's with one pin moved by 0.84 um, on a copy cut short and on a
+missing file.
+
+That small move changed the placement, and the layout came out better than
+trial 3: placement met by 0.24 ns, global route by 0.197 ns with 60 crowded
+edges, and sign-off's timing, recorded into ``runs/signoff.csv`` with
+
+::
+
+  signoff run signoff/psync_d0.toml --record --only design,bench,size,placement,routing,parasitics,slack,constrained,exceptions,power,goals --out build/signoff/d0_record
+  figures: ... power_mw=94.099 period_ns=7.692 setup_slack_ns=0.081397 hold_slack_ns=0.06457 ...
+
+The worst setup path is now ``u_cfg.frame_dx[5]`` into
+``u_store.last_addr[10]`` (+0.081 ns), and the strip maximum meets by
+0.167 ns. The least hold slack is again a chain's first flop from its
+``scan_in`` port (+0.065 ns at the fast corner). Against run 023:
+
+==========================  ===================  =========  =========  =========
+start                       end                  endpoints  run 023    trial 3b
+==========================  ===================  =========  =========  =========
+``u_pattern`` chain         lanes                93         -0.333     +0.199
+lanes                       ``u_peak`` group     63         -0.297     +0.276
+``cfg_in_*`` ports          ``u_cfg``            49         -0.178     +0.274
+``u_peak`` group            ``u_peak`` strip     48         -0.221     +0.167
+``u_bcast`` group data      lanes                37         -0.332     +0.223
+``u_phase``                 ``u_loop``           23         -0.291     +0.272
+``u_diff``                  ``u_diff``           12         -0.176     +0.338
+``u_phase``                 ``u_phase``          6          -0.291     +0.317
+``u_cfg`` gains             ``u_phase``          2          -0.304     +0.289
+lanes                       lanes                2          -0.123     +0.407
+``u_fft_rx``                ``cfg_in_ready``     1          -0.203     +0.654
+``u_peak``                  ``u_phase``          1          -0.180     +0.321
+==========================  ===================  =========  =========  =========
+
 Trial 4: every long wire buffered
 ---------------------------------
 
@@ -141,7 +193,8 @@ buffers into 2,383 nets at placement, including the read broadcast, whose
 branches then crossed the strip through chains of buffers. Global route still
 met (+0.169 ns), but the routed layout missed by 0.495 ns and the ECO stage
 left it at -0.410 ns, with the worst path into ``u_bcast.quarter_data``. The
-trial was stopped there and not signed off, and D0 keeps trial 3's settings.
+trial was stopped there and not signed off, and D0 keeps trial 3's settings
+with the pin fix of trial 3b.
 
 RTL changes that were not applied
 ---------------------------------
@@ -166,8 +219,8 @@ RTL and run on the held bench before trial 1's result was known:
   multiplier gained in the synthesis estimate.
 
 Every trial that was signed off closed all of those paths with the unchanged
-RTL, the phase estimator and loop filter by at least 0.2 ns and the
-configuration inputs by 0.28 ns in trial 3, so no timing report of D0's own
+RTL, the phase estimator and loop filter by at least 0.27 ns and the
+configuration inputs by 0.27 ns in trial 3b, so no timing report of D0's own
 layout calls for them. D0 carries no RTL change of its own. Its RTL is B0's,
 and the held bench's results on it are B0's.
 
@@ -175,5 +228,5 @@ What was not checked here
 -------------------------
 
 The whole sign-off of the release layout is run 026. The canonical build of
-D0 (``make d0`` into ``build/psync_d0``) gave trial 3's DEF and netlist byte
-for byte.
+D0 (``make d0`` into ``build/psync_d0``) with trial 3's settings gave trial
+3's DEF and netlist byte for byte, before the pin fix of trial 3b.
