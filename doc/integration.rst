@@ -9,9 +9,11 @@ their protocols are in the interface description (PSYNC interface, Ports),
 and the floorplan is derived in the specification (PSYNC specification,
 Floorplan).
 
-Sign-off figures come from the release sign-off of A0 (run 017). Figures
-said to come from the views run were read from the views that ``make views``
-wrote of the release layouts of A0 and B0 (see Views).
+Sign-off figures come from the release sign-off of A0 (run 017), and those
+of C0 and D0 from their own sections. Figures said to come from the views run
+were read from the views that ``make views`` wrote of the release layouts
+(see Views). C0 and D0 run at 120 and 130 MHz in a smaller outline, with the
+same ports and constraints file (Revision C0, Revision D0).
 
 Outline and pins
 ----------------
@@ -218,8 +220,9 @@ A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
 ``build/views/b0``. Each reads the routed database and the DEF that the layout
 wrote with it. The views follow the database by a hash of its contents and
 never start the layout, so a revision whose database is missing fails. The
-same rules write C0's views with ``make views-c0`` into ``build/views/c0``,
-and ``make views`` writes those of all three revisions. The views are built,
+same rules write C0's views with ``make views-c0`` into ``build/views/c0``
+and D0's with ``make views-d0`` into ``build/views/d0``, and ``make views``
+writes those of all four revisions. The views are built,
 not committed, and ``SHA256SUMS`` in each folder lists them. With ``make -j2``
 the views of A0 and B0 took 151 s, and C0's alone took 93 s.
 
@@ -373,3 +376,42 @@ was 2.239 ns (slow), 1.386 ns (typ) and 0.905 ns (fast) over 222 arcs, and
 2.281 ns, 1.415 ns and 0.928 ns over 254 arcs in its shift models. The
 figures that release 1.1 gave here came from views of an earlier C0 database,
 not of C0's release layout (run 025).
+
+Revision D0
+-----------
+
+D0 is C0's 130 MHz speed grade (PSYNC specification, Revision D0). Its
+outline, pins, pin layers, supply straps and power scheme are C0's, so it
+drops into the same slot: ``make d0-pins`` compares D0's abstract with C0's,
+and the two have the same outline (4,498.08 x 1,179.36 um) and all 245 pins
+with their 426 shapes equal (run 024). What the chip sees differently is the
+core clock and the timing figures below.
+
+================  ===========  ==========  ======================================
+clock             period (ns)  frequency   use
+================  ===========  ==========  ======================================
+``clk_core``      7.692        130 MHz     everything but the front-end outputs
+``clk_fe``        18.084       55.296 MHz  ``fe_*`` outputs and chain 15
+both, shift mode  40.0         25 MHz      scan shift
+================  ===========  ==========  ======================================
+
+The constraints are A0's file, read with D0's core period from D0's mode
+table (``psync_core_period`` of 7.692 ns in ``signoff/psync_d0.toml``). The
+layout flow and the views take the same period from ``CORE_PERIOD``. The
+crossing and reset bounds follow it, so the reset ports have 7.692 ns of
+wire to every reset pin they reach, and the correction handshake's crossings
+7.692 ns of wire and logic. The port budgets are A0's in ns (table in Port
+budgets), not scaled with the period, so the neighbours keep the time they
+had and the block gives up the 0.641 ns inside.
+
+D0's release sign-off (run 026) measured a clock latency of 1.93 ns, a skew
+of 0.289 ns, a port skew of 0.159 ns and a clock slew of 68 ps, a setup slack
+of +0.081 ns (func) and +2.383 ns (shift) at the slow corner, and a hold
+slack of +0.222 ns at the slow corner and +0.065 ns at the fast one. The
+power on the workload run is 94.1 mW, against C0's 88.2 mW at 120 MHz.
+
+D0's views are written by ``make views-d0`` into ``build/views/d0``, with
+the functional models and constraints at 7.692 ns, and checked as A0's are.
+In the views run the mean clock-to-output of its functional models was
+2.302 ns (slow), 1.428 ns (typ) and 0.938 ns (fast) over 222 arcs, and
+2.356 ns, 1.465 ns and 0.965 ns over 254 arcs in its shift models.

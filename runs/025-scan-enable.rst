@@ -53,10 +53,15 @@ clock gate enables, hold    +4.971        +1.908
 chain outputs, setup        +12.785       +16.817
 ==========================  ============  ============
 
-On D0's layout the worst hold is +0.258 ns at the fast corner, again at a
-spare flop, whose scan enable hangs on the port's net without the tree's
-buffers. The shift mode's worst slacks stay where they were (A0: +1.525 ns
-setup at slow, +0.087 ns hold at fast), since other paths set them.
+B0 gives the same figures within 0.004 ns. C0's least hold of these paths is
++0.182 ns at the fast corner, again at a spare flop, whose scan enable hangs
+on the port's net without the tree's buffers, and D0's release layout's is
++0.135 ns, at a configuration register's scan enable. These figures are the
+worst of the endpoints whose worst path starts at ``scan_en`` in the sign-off's
+slack table (A0 and B0 from their timing checks at commit c5ba026, C0 from its
+recorded timing checks, D0 from its release sign-off). The shift mode's worst
+slacks stay where they were (A0: +1.525 ns setup at slow, +0.087 ns hold at
+fast), since other paths set them.
 
 The timed endpoints in shift rise from 56,076 to 65,062 in A0, because the
 functional paths into every scan flop are now timed in shift too, and the
