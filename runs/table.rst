@@ -40,13 +40,14 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 023   C0 timed at 7.692 ns         -0.333     -43.37     +0.221/+0.075  --         --         (layout of run 021)
 024   D0 trial 3b, sign-off timing +0.081     0.00       +0.222/+0.065  0          0          3,402,633 um2 (65%)
 025   scan enable, A0 timing       +0.134     0.00       +0.253/+0.087  --         --         (layout of run 017)
+026   release 1.2, clean, PASS     +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
 is over C0's own core. Run 023 times C0's release layout with D0's period,
 and runs 024 to 026 give sign-off's figures; run 024's row is D0's release
-layout (trial 3b), over C0's core. Run 022's row is A0's; its record gives B0's and C0's,
-which equal runs 017 and 021. Runs 011 to 016 were made on the layout of run 010.
+layout (trial 3b), over C0's core. The rows of runs 022 and 026 are A0's;
+their records give the other revisions', which equal runs 017, 021 and 024. Runs 011 to 016 were made on the layout of run 010.
 Run 017 laid A0 out again with the spare clusters moved for the density rule (run 016) and gives
 sign-off's own figures for A0 and B0; B0's are in its record.
 
