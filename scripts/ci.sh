@@ -100,35 +100,29 @@ b0_bound_assertions() {
   make bench-b0-bind B0_SIM_DIR=build/ci/sim_b0
 }
 
-c0_layout() {
-  make c0-place
-}
-
-c0_equivalence() {
-  make c0-equiv EQ_C0_NETLIST=build/psync_c0/place.v EQ_C0_JOB=placed
-}
-
-c0_early_signoff() {
-  signoff_partial_of signoff/psync_c0.toml "$out/c0-early.verdict" --early build/psync_c0/place.def \
-    --out "$out/signoff-c0-early"
-}
-
 d0_function_checks() {
   make b0-sources &&
     signoff_partial_of signoff/psync_d0.toml "$out/d0.verdict" --only lock,design,bench --out "$out/signoff-d0"
 }
 
-d0_layout() {
-  make d0-place
-}
-
-d0_equivalence() {
-  make d0-equiv EQ_D0_NETLIST=build/psync_d0/place.v EQ_D0_JOB=placed
-}
-
-d0_early_signoff() {
-  signoff_partial_of signoff/psync_d0.toml "$out/d0-early.verdict" --early build/psync_d0/place.def \
-    --out "$out/signoff-d0-early"
+# placed_level LEVEL: a later level's placement with its region fill, the proof of
+# its placed netlist and its early sign-off (c0, d0)
+placed_level() {
+  local level=$1
+  local upper=${level^^}
+  local folder=build/psync_$level
+  step $level-layout make $level-place
+  if [ -f $folder/place.def ]; then
+    step $level-equivalence make $level-equiv EQ_${upper}_NETLIST=$folder/place.v EQ_${upper}_JOB=placed
+    step $level-early signoff_partial_of signoff/psync_$level.toml "$out/$level-early.verdict" \
+      --early $folder/place.def --out "$out/signoff-$level-early"
+  else
+    for name in $level-equivalence $level-early; do
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL $name: no placed $upper layout to check"
+    done
+  fi
 }
 
 step model model_check
@@ -151,29 +145,9 @@ step proofs mutant_proofs
 step b0 b0_function_checks
 step b0-early b0_early_signoff
 step b0-bind b0_bound_assertions
-step c0-layout c0_layout
-if [ -f build/psync_c0/place.def ]; then
-  step c0-equivalence c0_equivalence
-  step c0-early c0_early_signoff
-else
-  for name in c0-equivalence c0-early; do
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name: no placed C0 layout to check"
-  done
-fi
+placed_level c0
 step d0 d0_function_checks
-step d0-layout d0_layout
-if [ -f build/psync_d0/place.def ]; then
-  step d0-equivalence d0_equivalence
-  step d0-early d0_early_signoff
-else
-  for name in d0-equivalence d0-early; do
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name: no placed D0 layout to check"
-  done
-fi
+placed_level d0
 
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"
