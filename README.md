@@ -63,8 +63,8 @@ on their release 1.1 layouts, unchanged, with new shift views) and adds D0.
 | verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures |
 
 The figures are those of run 026 (`runs/026-release.rst`), made at commit
-93d46fd, whose tree differs from this commit's only in documents and run
-records. The scan-enable figures come from the sign-off timing of run 025 (A0,
+93d46fd, whose tree differs from this commit's only in documents, run
+records and the arrangement of the CI script's C0 and D0 steps. The scan-enable figures come from the sign-off timing of run 025 (A0,
 B0, C0) and of D0's release sign-off on the same layout. `runs/signoff.csv`
 holds A0's and B0's figures from run 017 and C0's from run 021, with their
 timing figures recorded again under the corrected shift mode, and D0's from
@@ -102,9 +102,9 @@ netlist, SPEF, SDC of each mode), which the integration notes describe.
   proofs of `tests/formal/mutant_proofs.py`, with `test_mode` held low, and
   the integrator limit (survivor 6) by the long loop run that `make signoff`
   makes. The testbench is held as released, so no new run can be added.
-- Sign-off's own rtl check still rests some points on random cycles (A0 and
-  B0 103, C0 104 of 31,153); the project's complete proofs of all four final
-  netlists stand beside it.
+- Sign-off's own rtl check still rests some points on random cycles (A0, B0
+  and D0 103, C0 104 of 31,153); the project's complete proofs of all four
+  final netlists stand beside it.
 - The IR drop is fed at every TopMetal1 pin of the block, so it shows the
   block's grid only (integration notes). DRC density rules were not run, and
   release runs leave out the kit's extra DRC rules for a block of this size
