@@ -40,8 +40,10 @@ all, 100 minutes). A0's RTL is frozen at commit 6e7a257. B0's, C0's and
 D0's RTL is A0's with `eco/rtl.patch`, and their final netlists are proved
 equal to it.
 
-Release 1.2 times the scan enable in shift for every revision (A0, B0 and C0
-on their release 1.1 layouts, unchanged, with new shift views) and adds D0.
+Release 1.2 times the scan enable in shift for every revision, so that its
+change between shift and capture is checked at every scan flop and clock
+gate (A0, B0 and C0 on their release 1.1 layouts, unchanged, with new shift
+views that carry its arcs), and adds D0.
 
 | target | specification | A0 | B0 | C0 | D0 |
 |---|---|---|---|---|---|
