@@ -34,6 +34,7 @@ include flow/b0.mk
 include flow/views.mk
 include flow/c0.mk
 include flow/d0.mk
+include e0/sources.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
