@@ -30,3 +30,18 @@ bench-e0-bind: b0-sources e0-sources
 e0-loop-limits: e0-sources
 	$(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT) \
 		DESIGN_JSON=$(E0_JSON) SIM_DIR=$(E0_SIM_DIR)
+
+# Cycles of the workload run in which each unit's registers are idle, counted by
+# a monitor bound beside the bench. IDLE_JSON names the level (the patched RTL by
+# default), and the monitor writes build/sim_idle/idle_counts.txt.
+IDLE_JSON ?= $(B0_JSON)
+IDLE_SIM_DIR := build/sim_idle
+.PHONY: idle-shares
+idle-shares: b0-sources e0-sources scripts/idle_monitor.sv
+	rm -f $(IDLE_SIM_DIR)/idle_counts.txt
+	$(MAKE) --no-print-directory bench-bind DESIGN_JSON=$(IDLE_JSON) SIM_DIR=$(IDLE_SIM_DIR) \
+		SIM_BIND="$(B0_SRC)/tb/psync_bind.sv $(B0_SRC)/tb/psync_bind_b0.sv scripts/idle_monitor.sv"
+	$(MAKE) --no-print-directory bench-run DESIGN_JSON=$(IDLE_JSON) SIM_DIR=$(IDLE_SIM_DIR) \
+		RUN='+test=workload +idle_counts'
+	test -s $(IDLE_SIM_DIR)/idle_counts.txt || { echo "idle-shares: FAIL, no counts written"; exit 1; }
+	cat $(IDLE_SIM_DIR)/idle_counts.txt
