@@ -21,10 +21,10 @@ $(E0_SRC)/.rtl: $(E0_RTL_PATCH) $(B0_SRC)/.rtl
 	mkdir -p $(E0_SRC)/rtl && rsync -rc --delete $$staging/rtl/ $(E0_SRC)/rtl/
 	touch $@
 
-# B0's bench and bound assertions, with E0's own where they exist
+# B0's bench and bound assertions, and E0's own on its gates
 bench-e0-bind: b0-sources e0-sources
 	$(MAKE) --no-print-directory bench-bind DESIGN_JSON=$(E0_JSON) SIM_DIR=$(E0_SIM_DIR) \
-		SIM_BIND="$(B0_SRC)/tb/psync_bind.sv $(B0_SRC)/tb/psync_bind_b0.sv $(wildcard e0/psync_bind_e0.sv)"
+		SIM_BIND="$(B0_SRC)/tb/psync_bind.sv $(B0_SRC)/tb/psync_bind_b0.sv e0/psync_bind_e0.sv"
 
 # The long loop-limit run, on the file list that bench-e0-bind writes
 e0-loop-limits: e0-sources
