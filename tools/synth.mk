@@ -12,12 +12,19 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 synth: $(SYNTH_DIR)/psync.v
 
-# Synthesis reruns when the sources, their list, LANES, the core period, the constraints
-# or this script change in content, not in date. The stamp lies beside the folder, which each run empties.
+# Clock gating of the remaining enable registers, for E0 only (CLOCK_GATING=1). Unset, the
+# command line and the stamp stay as the other levels had them.
+CLOCK_GATING ?=
+synth_gating := $(filter 1,$(CLOCK_GATING))
+
+# Synthesis reruns when the sources, their list, LANES, the core period, clock gating, the
+# constraints or this script change in content, not in date. The stamp lies beside the folder,
+# which each run empties.
 SYNTH_STAMP := $(SYNTH_DIR).sha256
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_FILES) $(LANES) $(CORE_PERIOD)"; sha256sum $(RTL_FILES) constraints/psync.sdc tools/synth.tcl; } > $@.new
+	@{ echo "$(RTL_FILES) $(LANES) $(CORE_PERIOD)$(if $(synth_gating), clock gating)"; \
+	   sha256sum $(RTL_FILES) constraints/psync.sdc tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 # Without LANES the parameter of the RTL stands.
@@ -25,7 +32,7 @@ $(SYNTH_DIR)/psync.v: $(SYNTH_STAMP)
 	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(or $(LANES),default) $(SYNTH_THREADS) $(RTL_FILES) \
+	$(if $(synth_gating),CLOCK_GATING=1 )gatesyn tools/synth.tcl $(SYNTH_DIR) $(or $(LANES),default) $(SYNTH_THREADS) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/units.txt

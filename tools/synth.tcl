@@ -15,7 +15,8 @@ read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # Every flop becomes sg13g2_sdfrbpq_1 in layout, so synthesis maps to its plain twin only.
-# The design has no latches, clock gates come from the RTL and hold delay cells from layout.
+# The design has no latches, clock gates come from the RTL (and for E0 from the clock gating
+# below) and hold delay cells from layout.
 set_dont_use {
     sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1
     sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
@@ -47,7 +48,19 @@ if {[info exists env(CORE_PERIOD)] && $env(CORE_PERIOD) ne ""} {
 }
 read_sdc -read_dir /opt/signoff constraints/psync.sdc
 
+# E0 (CLOCK_GATING=1): the enables of the registers that the RTL's gates leave get the same
+# scan-enabled gate, chosen by cost and timing alone, since no activity is read. Their test
+# enables are tied low here and move to scan_en in layout. The hints let the equivalence
+# check pair each new gate with the enable that it replaces.
+set clock_gating [expr {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING) eq "1"}]
+if {$clock_gating} {
+    set_clock_gating -cells sg13g2_slgcp_1 -not_behind_gates
+}
+
 synthesize -stages $out/stages
+if {$clock_gating} {
+    write_hints $out/stages
+}
 
 write_netlist -flat -paths $out/psync.v
 report_results > $out/results.txt
