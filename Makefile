@@ -35,6 +35,7 @@ include flow/views.mk
 include flow/c0.mk
 include flow/d0.mk
 include e0/sources.mk
+include flow/e0.mk
 include e0/bind_probe.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl

@@ -3,6 +3,8 @@
 set scan_master_name sg13g2_sdfrbpq_1
 set scan_swaps {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set register_pattern {^sg13g2_(s?df|dl)}
+set clock_gate_name sg13g2_slgcp_1
+set clock_gate_pattern {^sg13g2_s?lgcp_}
 
 proc port_net {name} {
   set bterm [[block] findBTerm $name]
@@ -55,6 +57,85 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "scan: $swapped registers swapped to $scan_master_name"
+  connect_clock_gates
+}
+
+# Source of the net on a pin through the buffers and inverters before it: a port's name,
+# "inverted" and the name after an odd number of inverters, or the instance and pin that
+# drive it. Timing repair strings inverter pairs on scan_en too.
+proc net_source {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  set hops 0
+  while {$net ne "NULL" && [incr hops] < 100} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "undriven net [$net getName]" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "no net"
+}
+
+# Shift must clock every register behind a clock gate, so each gate's test enable
+# follows scan_en. The RTL's gates have it on scan_en already, and synthesis ties the
+# test enables of the gates that it infers low. Those move to scan_en here, and their
+# tie cells and buffers go if nothing else reads them.
+proc connect_clock_gates {} {
+  global clock_gate_name
+  set scan_enable [port_net scan_en]
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_name} { lappend gates $inst }
+  }
+  set moved 0
+  foreach gate $gates {
+    set test_enable [$gate findITerm SCE]
+    if {[net_source $test_enable] eq "scan_en"} continue
+    set old [$test_enable getNet]
+    $test_enable disconnect
+    if {$old ne "NULL"} { remove_dead_net $old }
+    $test_enable connect $scan_enable
+    incr moved
+  }
+  puts "scan: $moved clock gate test enables moved to scan_en"
+  check_clock_gates
+}
+
+# Every clock gate must be the scan-enabled one, with its test enable on scan_en through
+# buffers and inverter pairs at most. A plain gate would stop its registers' clock in shift.
+proc check_clock_gates {} {
+  global clock_gate_name clock_gate_pattern
+  set count 0
+  set faults {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp $clock_gate_pattern $master]} continue
+    incr count
+    if {$master ne $clock_gate_name} {
+      lappend faults "[$inst getName] is a $master"
+      continue
+    }
+    set source [net_source [$inst findITerm SCE]]
+    if {$source ne "scan_en"} { lappend faults "[$inst getName] has its test enable on $source" }
+  }
+  if {[llength $faults]} {
+    error "scan: [llength $faults] of $count clock gates fail: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "scan: $count clock gates, each a $clock_gate_name with its test enable on scan_en"
 }
 
 # Registers whose clock pin the port reaches through buffers, inverters and clock gates.
@@ -264,4 +345,28 @@ proc stitch_scan_chains {} {
   close $report
   place_scan_ports $wanted
   puts "scan: $index chains stitched, [llength $core] core and [llength $fe] $fe_clock_port flops"
+}
+
+# On its own, with SCAN_CHECK_DB naming a database, the script checks that database's
+# clock gates and writes nothing. A probe first plants a fault that the check must find:
+# SCAN_CHECK_MOVE names a gate whose test enable goes to test_mode, and SCAN_CHECK_PLAIN
+# adds a plain gate of that master.
+if {[info exists ::env(SCAN_CHECK_DB)]} {
+  source [file join [file dirname [info script]] setup.tcl]
+  read_db $::env(SCAN_CHECK_DB)
+  if {[info exists ::env(SCAN_CHECK_MOVE)]} {
+    set gate [[block] findInst $::env(SCAN_CHECK_MOVE)]
+    if {$gate eq "NULL"} { error "scan: no instance $::env(SCAN_CHECK_MOVE)" }
+    set test_enable [$gate findITerm SCE]
+    $test_enable disconnect
+    $test_enable connect [port_net test_mode]
+    puts "scan: probe moved the test enable of [$gate getName] to test_mode"
+  }
+  if {[info exists ::env(SCAN_CHECK_PLAIN)]} {
+    set master [[ord::get_db] findMaster $::env(SCAN_CHECK_PLAIN)]
+    if {$master eq "NULL"} { error "scan: no master $::env(SCAN_CHECK_PLAIN)" }
+    odb::dbInst_create [block] $master scan_probe_gate
+    puts "scan: probe added scan_probe_gate, a $::env(SCAN_CHECK_PLAIN)"
+  }
+  check_clock_gates
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench, C0 and D0 placement
+# Landing checks: model, bench, coverage and mutants, layout through placement, equivalence, early sign-off, B0 bench, C0, D0 and E0 placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -105,8 +105,19 @@ d0_function_checks() {
     signoff_partial_of signoff/psync_d0.toml "$out/d0.verdict" --only lock,design,bench --out "$out/signoff-d0"
 }
 
+e0_function_checks() {
+  make b0-sources e0-sources &&
+    signoff_partial_of signoff/psync_e0.toml "$out/e0.verdict" --only lock,design,bench --out "$out/signoff-e0"
+}
+
+# every chain of E0's placed netlist shifted, through the clock gates that scan_en opens
+e0_scan_shift() {
+  make scan-shift NETLIST=build/psync_e0/place.v SCAN_REPORT=build/psync_e0/reports/scan_chains.rpt \
+    SIM_DIR=build/ci/sim_e0_scan
+}
+
 # placed_level LEVEL: a later level's placement with its region fill, the proof of
-# its placed netlist and its early sign-off (c0, d0)
+# its placed netlist and its early sign-off (c0, d0, e0)
 placed_level() {
   local level=$1
   local upper=${level^^}
@@ -148,6 +159,18 @@ step b0-bind b0_bound_assertions
 placed_level c0
 step d0 d0_function_checks
 placed_level d0
+step e0 e0_function_checks
+placed_level e0
+if [ -f build/psync_e0/place.def ]; then
+  step e0-scan e0_scan_shift
+  step e0-scan-gates make scan-gate-probe
+else
+  for name in e0-scan e0-scan-gates; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name: no placed E0 layout to check"
+  done
+fi
 
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"
