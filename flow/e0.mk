@@ -1,7 +1,9 @@
 # Revision E0: C0's function, outline and pins at lower power, by clock gating
 
 E0_LAYOUT := build/psync_e0
-E0_SETTINGS := flow/settings/c0
+# The peak search's registers stand as in D0. With C0's spread, E0's first layout met
+# setup by only 0.037 ns, on a lane copy into a group register 580 um away.
+E0_SETTINGS := flow/settings/c0 flow/settings/d0
 # E0 drops into C0's slot, so it takes C0's signal pins from C0's placed layout.
 E0_PIN_REFERENCE := $(C0_LAYOUT)/place.def
 E0_MAKE = $(MAKE) --no-print-directory BUILD=$(E0_LAYOUT) FLOW_SETTINGS="$(E0_SETTINGS)" \
