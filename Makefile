@@ -121,13 +121,14 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-offs of A0, B0, C0 and D0, one after another, and beside them the
-# project's own checks of the four revisions: the region fill of C0 and D0 at placement, the
-# floorplan, scan and spare rules on the routed layout, the bound assertions and the long loop-limit run, the scan
-# shift through every chain, the four-state reset check of the RTL and of the final
-# netlist, TopMetal2 spacing, the complete equivalence proof of the final netlist,
-# for B0 the layer XOR against A0 with its probe, and for D0 its abstract's pins
-# against C0's. The clock arrivals read each
+# The whole sign-offs of A0, B0, C0, D0 and E0, one after another, and beside them the
+# project's own checks of the five revisions: the region fill of C0, D0 and E0 at
+# placement, the floorplan, scan and spare rules on the routed layout, the bound
+# assertions and the long loop-limit run, the scan shift through every chain, the
+# four-state reset check of the RTL and of the final netlist, TopMetal2 spacing, the
+# complete equivalence proof of the final netlist, for B0 the layer XOR against A0 with
+# its probe, for D0 and E0 their abstracts' pins against C0's, and for E0 the probes of
+# its gate properties and of the scan step's gate check. The clock arrivals read each
 # sign-off's parasitics, so they follow it. Every step runs and keeps its log in
 # STEP_DIR, and the target fails if any step failed or left no status.
 SIGNOFF_FLAGS ?=
@@ -135,15 +136,19 @@ SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
 SIGNOFF_OUT_C0 ?= build/signoff/psync_c0
 SIGNOFF_OUT_D0 ?= build/signoff/psync_d0
+SIGNOFF_OUT_E0 ?= build/signoff/psync_e0
 STEP_DIR ?= build/signoff/steps
 export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
-SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks
+SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
+	e0-signoff e0-clocks
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
-	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins
+	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins \
+	e0-regions e0-floorplan e0-bind e0-bind-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
+	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -153,7 +158,7 @@ LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
 LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
-signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0 e0
 	rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
 	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -171,6 +176,9 @@ signoff-runs:
 	$(STEP) d0-signoff signoff run signoff/psync_d0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_D0)
 	$(STEP) d0-clocks env CLOCK_DEF=$(D0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_D0)/parasitics \
 		CLOCK_OUT=$(D0_LAYOUT)/reports/clocks CORE_PERIOD=$(D0_PERIOD) $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) e0-signoff signoff run signoff/psync_e0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_E0)
+	$(STEP) e0-clocks env CLOCK_DEF=$(E0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_E0)/parasitics \
+		CLOCK_OUT=$(E0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -216,6 +224,22 @@ signoff-checks:
 	$(STEP) d0-tm2 python3 scripts/tm2_spacing.py $(D0_LAYOUT)/final.gds
 	$(STEP) d0-equiv $(MAKE) --no-print-directory d0-equiv
 	$(STEP) d0-pins $(MAKE) --no-print-directory d0-pins
+	$(STEP) e0-regions $(MAKE) --no-print-directory e0-region-fill
+	$(STEP) e0-floorplan env BUILD=$(E0_LAYOUT) CHECK_DEF=$(E0_LAYOUT)/final.def FLOW_SETTINGS="$(E0_SETTINGS)" \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) e0-bind $(MAKE) --no-print-directory bench-e0-bind
+	$(STEP) e0-bind-probe $(MAKE) --no-print-directory e0-bind-probe
+	$(STEP) e0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT) \
+		DESIGN_JSON=$(E0_JSON) SIM_DIR=$(E0_SIM_DIR)
+	$(STEP) e0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(E0_LAYOUT)/final.v \
+		SCAN_REPORT=$(E0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_e0_scan
+	$(STEP) e0-scan-gates $(MAKE) --no-print-directory scan-gate-probe
+	$(STEP) e0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(E0_JSON) SIM_DIR=build/sim_e0_xcheck
+	$(STEP) e0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(E0_LAYOUT)/final.v DESIGN_JSON=$(E0_JSON) \
+		SIM_DIR=build/sim_e0_xcheck
+	$(STEP) e0-tm2 python3 scripts/tm2_spacing.py $(E0_LAYOUT)/final.gds
+	$(STEP) e0-equiv $(MAKE) --no-print-directory e0-equiv
+	$(STEP) e0-pins $(MAKE) --no-print-directory e0-pins
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

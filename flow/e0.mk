@@ -68,3 +68,10 @@ scan-gate-probe: e0-place
 
 # hand-off views, as for the other revisions
 $(eval $(call revision_views,e0,$(E0_LAYOUT)/final.odb))
+
+# Cells and hold buffers in the pair channels of one database (CHANNEL_DB), reported
+# for C0's and E0's trees and final layouts
+CHANNEL_DB ?= $(E0_LAYOUT)/cts.odb
+.PHONY: channel-cells
+channel-cells:
+	CHANNEL_DB=$(CHANNEL_DB) $(PNR_RUN) scripts/channel_cells.tcl 2>&1 | grep -E '^channel|rror'

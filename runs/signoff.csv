@@ -67,3 +67,22 @@ psync_d0,setup_slack_ns,0.081397
 psync_d0,synth_cells,53716
 psync_d0,timed_endpoints,65032
 psync_d0,wire_length_um,5.37434e+06
+psync_e0,bench_search_cycles,54341
+psync_e0,bench_search_passes,8
+psync_e0,c0_aspect_ratio,3.814
+psync_e0,c0_die_area_um2,5.30486e+06
+psync_e0,cell_area_um2,1.15285e+06
+psync_e0,core_area_um2,5.2596e+06
+psync_e0,die_area_um2,5.30486e+06
+psync_e0,e0_power_mw,52.6467
+psync_e0,excepted_endpoints,17948
+psync_e0,exceptions,9
+psync_e0,hold_slack_ns,0.088678
+psync_e0,max_delays_ns,8.333
+psync_e0,period_ns,8.333
+psync_e0,power_mw,52.6467
+psync_e0,search_cycles_six_passes,40755.8
+psync_e0,setup_slack_ns,0.157234
+psync_e0,synth_cells,53704
+psync_e0,timed_endpoints,65314
+psync_e0,wire_length_um,5.34294e+06
