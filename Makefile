@@ -37,6 +37,7 @@ include flow/d0.mk
 include e0/sources.mk
 include flow/e0.mk
 include e0/bind_probe.mk
+include e0/proof.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
@@ -127,8 +128,8 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 # assertions and the long loop-limit run, the scan shift through every chain, the
 # four-state reset check of the RTL and of the final netlist, TopMetal2 spacing, the
 # complete equivalence proof of the final netlist, for B0 the layer XOR against A0 with
-# its probe, for D0 and E0 their abstracts' pins against C0's, and for E0 the probes of
-# its gate properties and of the scan step's gate check. The clock arrivals read each
+# its probe, for D0 and E0 their abstracts' pins against C0's, and for E0 the open-enable
+# proof and the probes of that proof, of its gate properties and of the scan step's gate check. The clock arrivals read each
 # sign-off's parasitics, so they follow it. Every step runs and keeps its log in
 # STEP_DIR, and the target fails if any step failed or left no status.
 SIGNOFF_FLAGS ?=
@@ -147,7 +148,7 @@ SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
 	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins \
-	e0-regions e0-floorplan e0-bind e0-bind-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
+	e0-regions e0-floorplan e0-bind e0-bind-probe e0-open-proof e0-open-proof-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
 	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
@@ -229,6 +230,8 @@ signoff-checks:
 		$(OPENROAD_RUN) scripts/check_floorplan.tcl
 	$(STEP) e0-bind $(MAKE) --no-print-directory bench-e0-bind
 	$(STEP) e0-bind-probe $(MAKE) --no-print-directory e0-bind-probe
+	$(STEP) e0-open-proof $(MAKE) --no-print-directory e0-open-proof
+	$(STEP) e0-open-proof-probe $(MAKE) --no-print-directory e0-open-proof-probe
 	$(STEP) e0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT) \
 		DESIGN_JSON=$(E0_JSON) SIM_DIR=$(E0_SIM_DIR)
 	$(STEP) e0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(E0_LAYOUT)/final.v \

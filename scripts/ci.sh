@@ -110,6 +110,12 @@ e0_function_checks() {
     signoff_partial_of signoff/psync_e0.toml "$out/e0.verdict" --only lock,design,bench --out "$out/signoff-e0"
 }
 
+# E0's gate properties in every bench run, and its RTL with the new gates held open
+# against the patched RTL
+e0_gate_checks() {
+  make bench-e0-bind E0_SIM_DIR=build/ci/sim_e0 && make e0-open-proof
+}
+
 # every chain of E0's placed netlist shifted, through the clock gates that scan_en opens
 e0_scan_shift() {
   make scan-shift NETLIST=build/psync_e0/place.v SCAN_REPORT=build/psync_e0/reports/scan_chains.rpt \
@@ -160,6 +166,7 @@ placed_level c0
 step d0 d0_function_checks
 placed_level d0
 step e0 e0_function_checks
+step e0-gates e0_gate_checks
 placed_level e0
 if [ -f build/psync_e0/place.def ]; then
   step e0-scan e0_scan_shift
