@@ -465,3 +465,113 @@ testbench and C0's layout timed with D0's period, and gave the rows D1 to D5.
        released revisions. Every other shared change is checked by digests,
        constraints, views and sign-off figures.
      - runs 025 and 026, the DEF and GDS digests against release 1.1
+
+Reading of release 1.2
+----------------------
+
+A reading of release 1.2 (the records 023 to 026, the constraints, D0's
+layout picture and worst paths, and the review rows) gave one finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - A release run of a block over 10,000 cells leaves the kit's extra DRC
+       rules out, and D0's layout had never been run with them.
+     - D0's release layout and E0's final layout each run once through the
+       sign-off's DRC check with the extra rules, outside the release run.
+     - run 028 (marker count and run time of each)
+
+Review of revision E0
+---------------------
+
+The plan for E0 was reviewed before its first run, by reading it against C0's
+power report by unit, the workload run, the RTL of the peak search, phase
+estimator, banks and configuration decoder, the scan and clock tree scripts,
+and C0's hold figures. It gave the rows E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The plan gated the peak search's group and strip registers on a new
+       maximum and the phase estimator only in its iterations. Both group
+       stages load every pass (R+8 and R+9), so they would keep pass 0's
+       maximum and ``res_offset`` would be off by a multiple of 24. The phase
+       estimator also loads at ``result_valid`` and at ``finished``, so
+       ``res_timing_valid`` would never rise. The lane copies (1,752 flops,
+       9.9 mW) were missing from the plan.
+     - Every gate opens on its register group's own load condition from the
+       unit's pipeline state: lane copies on ``pass_end[1]``, group registers
+       on ``pass_end[2]``, strip registers on ``pass_end[3]``, best registers
+       on ``best_update``, phase registers on ``result_valid`` or
+       ``rotating`` and on ``finished``. One-bit flags and control state stay
+       on the free clock.
+     - the held testbench on E0's RTL and netlists; one bound property per
+       gate (``make bench-e0-bind``, ``make e0-bind-probe``)
+   * - E2
+     - high
+     - Gates inserted by synthesis have their test enable tied low, so in
+       shift their registers are clocked only when the functional enable is
+       1, and the chains through them break. The shift timing does not show
+       it.
+     - The scan step connects the test enable of every clock gate to
+       ``scan_en`` and stops on a gate whose test enable is on any other net,
+       or on a gate without a test enable.
+     - ``make scan-gate-probe`` (the check fails on a gate moved to
+       ``test_mode`` and on a plain gate); scan shift through every chain of
+       E0's placed netlist in CI and of its final netlist in ``make signoff``
+   * - E3
+     - medium
+     - A unit gate for the read mux gives the merge registers their own
+       branch while their capture registers stay on the bank gates, so about
+       900 capture-to-merge paths lose their common clock path, about
+       0.09 ns of hold in channels already 64% full, for under 1 mW.
+     - The read mux stays on the ungated tree with its capture registers. The
+       hold cells in the pair channels are counted at clock tree synthesis
+       against C0's.
+     - run 029 (hold at the fast corner and the channel cell count)
+   * - E4
+     - medium
+     - A slower clock slew target cannot pay: the 875 leaf buffers follow
+       from the cluster size of 8, clock-pin slew must stay under 150 ps, and
+       slower edges raise the flops' internal power. The estimate also started
+       from A0's 87.5 mW, not C0's 88.2 mW, and left out the gates' own power.
+     - The tree keeps C0's slew target and cluster size, and its saving comes
+       from the stopped subtrees. The estimate starts from C0's figure and
+       counts the gates.
+     - run 029 (power by unit and the tree's power by level against C0's)
+   * - E5
+     - high
+     - A sequential proof at the ports cannot pass, since the SRAM inputs are
+       compare points (4,288 of 4,465) and E0 stops changing them on purpose,
+       so the gating would rest on a testbench that sees only the ports.
+     - A register-paired proof of E0's RTL, with every new enable held open,
+       against the patched RTL, and one property per gate, bound from E0's own
+       assertion file, that a register behind a closed gate equals its
+       ungated value whenever it is read. SRAM inputs are compared only with
+       their select and write high.
+     - ``make e0-open-proof`` and its probe; the bound properties in every
+       bench run and ``make e0-bind-probe``
+
+Minor points of the same review: the pattern taps' table write port loads at
+any time, and each bank's select, write and address also serve reads, so they
+stay outside every new gate (a gated ``write`` would keep its last 1 into the
+search and turn reads into writes). The configuration write enables come late
+from ``cfg_in_*`` and cannot be registered ahead, so they are left to
+synthesis clock gating. A mutant that holds a gate open changes only power, so
+the mutant check runs on E0's RTL as soon as the patch exists.

@@ -415,3 +415,38 @@ the functional models and constraints at 7.692 ns, and checked as A0's are.
 In the views run the mean clock-to-output of its functional models was
 2.302 ns (slow), 1.428 ns (typ) and 0.938 ns (fast) over 222 arcs, and
 2.356 ns, 1.465 ns and 0.965 ns over 254 arcs in its shift models.
+
+Revision E0
+-----------
+
+E0 is C0's low-power stepping (PSYNC specification, Revision E0). Its
+function, ports, outline, pins, pin layers, supply straps, power scheme,
+constraints and clocks are C0's, so it drops into C0's slot: ``make e0-pins``
+compares E0's abstract with C0's, and the two have the same outline
+(4,498.08 x 1,179.36 um) and all 245 pins with their 426 shapes equal
+(run 029). What differs is inside: 116 clock gates where C0 has 22, and the
+timing and power figures below.
+
+=====================  ============  ============
+figure                 C0            E0
+=====================  ============  ============
+power, workload run    88.2 mW       52.6 mW
+clock tree power       17.2 mW       10.7 mW
+clock gates            22            116
+setup, func, slow      +0.308 ns     +0.157 ns
+hold, fast             +0.075 ns     +0.089 ns
+=====================  ============  ============
+
+C0's figures are those of its release sign-off (run 026) and its power
+breakdown (run 027), E0's those of run 029. Every clock gate is
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so in shift mode every
+register is clocked and the 16 chains shift as in C0. The shift constraints
+time ``scan_en`` at the test enable of all 116 gates. Nothing changes for the
+chip's test program.
+
+E0's views are written by ``make views-e0`` into ``build/views/e0`` and
+checked as A0's are. The mean clock-to-output of its functional models was
+2.437 ns (slow), 1.510 ns (typ) and 0.986 ns (fast) over 222 arcs, and
+2.475 ns, 1.540 ns and 1.011 ns over 254 arcs in its shift models, about
+0.2 ns later than C0's, because the output registers' clocks now pass more
+buffer levels (C0's tree is 10 levels deep, E0's 13).

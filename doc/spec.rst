@@ -291,7 +291,9 @@ clocks, so the one budget also times it at the clk_fe flops through their own
 tree.
 
 Gated register groups are each bank's capture register, the lane accumulators
-of each group of four lanes, the loop filter state and the table load path.
+of each group of four lanes, the loop filter state and the table load path. E0
+gates 63 more groups and lets synthesis gate the configuration registers
+(Revision E0).
 
 Memories
 --------
@@ -649,3 +651,90 @@ D0's own layouts called for them, so D0 does not carry them.
 The registers moved to the middle lanes raise those lanes' fill at global
 placement to 48.2%, under the 50% bound (run 024). Spares follow C0's rules
 on C0's grid.
+
+Revision E0
+-----------
+
+E0 is C0's low-power stepping for a receiver that runs from a small supply
+budget. It keeps C0's function, outline, pin sides and pins, so it drops into
+C0's slot, and its core clock stays at 120 MHz. The power on the workload run
+must be at most 70.5 mW, 20% below C0's 88.2 mW.
+
+Nearly all of a flop's power here is its clock. An ungated flop whose data
+never moves still draws 5.2 uW, and its share of the leaf buffers adds about
+1.5 uW, while a flop behind a closed gate draws almost nothing (run 027). E0
+therefore stops the clock of every register group that the function leaves
+idle, decided by the group's own load condition and never by what the
+workload happens to do. E0's RTL is the patched RTL plus E0's own patch
+(``e0/rtl.patch``), which holds only the gate instances (through
+``psync_clock_gate``), their enables and a ``scan_en`` input on each module
+that gets a gate. Every register keeps its ``always_ff`` body and only its
+clock changes, so with every new gate held open E0 is the patched RTL. One-bit
+flags and control state stay on the free clock.
+
+=============================================  =====  =====  ===================================  ===============  ==========
+gate (count)                                   unit   flops  opens on                             workload cycles  C0 flop mW
+=============================================  =====  =====  ===================================  ===============  ==========
+``u_diff.u_beat_gate``                         diff   878    a carrier beat (``beat_valid``)      61,464           4.62
+``u_diff.u_product_gate``                      diff   114    an operand pair (``operand_valid``)  57,344           0.77
+``u_diff.u_packer_gate``                       diff   77     a product (``product_valid``)        57,344           0.44
+``u_store.u_write_gate``                       store  64     a store word (``wr_valid``)          28,672           0.43
+``gen_bank[*].u_bank.u_din_gate`` (14)         bank   896    a write to its bank                  2,048 each       5.16
+``gen_lane[*].u_lane.u_copy_gate`` (24)        lane   1,752  a pass end (``pass_end[1]``)         32               9.92
+``u_peak.gen_group[*].u_group_gate`` (6)       peak   450    a cycle later (``pass_end[2]``)      32               2.79
+``u_peak.u_strip_gate``                        peak   78     a cycle later (``pass_end[3]``)      32               0.43
+``u_peak.u_best_gate``                         peak   81     a new best (``best_update``)         13               0.35
+``u_bcast.u_root_gate``                        bcast  64     a read word (``read_valid``)         221,376          0.59
+``u_bcast.gen_quarter[*].u_quarter_gate`` (4)  bcast  256    a word in the root (``root_valid``)  221,376          2.32
+``u_bcast.gen_group[*].u_group_gate`` (6)      bcast  384    a word in its quarter                221,376          3.00
+``u_phase.u_vector_gate``                      phase  72     a result or an iteration             68               0.33
+``u_phase.u_timing_gate``                      phase  16     the last iteration (``finished``)    4                0.08
+=============================================  =====  =====  ===================================  ===============  ==========
+
+The workload run has 284,570 core cycles. The last column is the power that
+those flops drew in C0 (run 027), which is what asked for each gate. Each
+group may stop because its only reader takes it under a condition that the
+gate's enable precedes by exactly one cycle: the lane copies are read only by
+the group registers at ``pass_end[2]``, the group registers only by the strip
+registers at ``pass_end[3]``, and the strip registers only at ``pass_end[4]``.
+A bank's data-in register is read only by its SRAM with select and write high,
+the store's write data only by the data-in registers, and each stage of the
+differential stage and of the broadcast only by the next stage when its valid
+is set (the lanes' accumulators already sit behind the ``group_valid``
+gates). The best and phase registers already loaded only under these enables.
+
+Some registers stay on the free clock on purpose. The read mux keeps the
+ungated tree with its capture registers, since a branch of its own would take
+the common clock path from the capture-to-merge hold paths. Each bank's
+select, write and address, and the pattern taps' table write port, serve
+other work at any time (a gated ``write`` would keep its last 1 into the
+search and turn reads into writes). The configuration registers' write
+enables come late from ``cfg_in_*``, so synthesis gates them: it adds 31
+gates over 175 bits of ``u_cfg`` and leaves 8 bits in small sets as
+multiplexers. No activity steers synthesis or the clock tree.
+
+Every gate, from the RTL or from synthesis, is ``sg13g2_slgcp_1``. The scan
+step connects every gate's test enable to ``scan_en`` and stops the flow if
+one is on another net or if a gate has no test enable, so the chains shift
+through all 116 gates. The clock tree keeps C0's slew target and cluster
+size, and its saving comes from the subtrees below the gates.
+
+Two kinds of check stand in for a sequential proof at the ports, which cannot
+pass because the SRAM inputs are compare points that E0 stops changing on
+purpose. A register-paired equivalence proof shows that E0's RTL with every
+new gate held open equals the patched RTL. For each gate a property, bound
+from E0's own assertion file (``e0/psync_bind_e0.sv``), compares every
+register behind it with a shadow that loads as the ungated register would,
+in every cycle in which the register's reader takes it (for a bank's data-in
+register, in every cycle with its SRAM's select and write high). Each property
+was seen failing on an enable that closes a cycle early. The testbench is
+B0's, unchanged, and it passes on E0's RTL and netlists.
+
+E0's layout reads C0's settings and then D0's, which place the peak search's
+registers at the group centres and the strip centre, and it takes every signal
+pin from C0's placed layout. The spare rules are C0's.
+
+E0's power on the workload run is 52.6 mW against C0's 88.2 mW (run 029).
+The flops draw 22.2 mW instead of 45.3 mW, the clock tree 10.7 mW instead of
+17.2 mW, and the SRAMs 7.9 mW instead of 10.8 mW, since their data inputs no
+longer move between writes. The gates themselves draw 0.27 mW.
