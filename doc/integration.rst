@@ -448,5 +448,6 @@ E0's views are written by ``make views-e0`` into ``build/views/e0`` and
 checked as A0's are. The mean clock-to-output of its functional models was
 2.437 ns (slow), 1.510 ns (typ) and 0.986 ns (fast) over 222 arcs, and
 2.475 ns, 1.540 ns and 1.011 ns over 254 arcs in its shift models, about
-0.2 ns later than C0's, because the output registers' clocks now pass more
-buffer levels (C0's tree is 10 levels deep, E0's 13).
+0.2 ns later than C0's. E0's clock tree is 13 levels deep against C0's 10,
+and its mean latency at the slow corner is 2.08 ns against 1.78 ns (their
+release sign-offs).
