@@ -124,7 +124,24 @@ total                               88.225     52.647     -35.578
 
 The SRAMs lost 2.9 mW because their data inputs no longer move between
 writes. The broadcast saves little, since its registers work in 78% of the
-workload's cycles. The clock tree by level:
+workload's cycles. The clock tree by level, counted from the root through
+the ungated part (buffer count and mW):
+
+=======================  ===============  ===============
+level                    C0               E0
+=======================  ===============  ===============
+1 to 4                   8, 0.352         8, 0.339
+5                        8, 0.319         16, 0.368
+6                        13, 0.518        20, 0.585
+7                        41, 0.844        17, 0.270
+8                        142, 2.097       17, 0.450
+9                        15, 0.235        54, 0.207
+10                       --               54, 0.919
+leaf buffers, 5 to 7     24, 0.229        57, 0.430
+leaf buffers, 9 to 11    848, 10.339      279, 2.843
+=======================  ===============  ===============
+
+The same tree by part:
 
 ===============================  =========  =========
 tree part                        C0 (mW)    E0 (mW)
@@ -141,3 +158,17 @@ total                            17.169     10.707
 C0's 872 leaf buffers drew 10.6 mW. In E0, 336 leaf buffers stand in the
 ungated part and draw 3.3 mW, and most of the rest sit below a gate that is
 closed in most cycles. The gates themselves draw 0.27 mW.
+
+Mutants
+-------
+
+The sign-off's mutant check ran on E0's RTL as soon as the patch existed
+(``signoff run signoff/psync_e0.toml --only lock,design,bench,coverage,mutants``)
+and again in E0's release sign-off, with the same result: 26 of 30 caught
+(bar 26) and 17 of 20 control mutants (bar 14). E0's RTL differs from C0's,
+so the draw differs. The survivors are a constant bit of the loop filter's
+saturation (survivor 6, as in C0), two magnitude bits stuck at 0 in lanes 20
+and 12, a table-write decode in ``u_cfg``, the pass counter and a request
+synchronizer without reset, and the capture state stuck in the capture-end
+term. None of them only holds a clock gate open. The testbench is held, so
+no run was added for them.
