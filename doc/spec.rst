@@ -695,33 +695,24 @@ The workload run has 284,570 core cycles. The last column is the power that
 those flops drew in C0 (run 027), which is what asked for each gate. The
 registers behind each gate are:
 
-==========================  ==================================================================
-gate                        registers
-==========================  ==================================================================
-``u_beat_gate``             ``history[0..15]``, ``early``, ``late``, ``operand_index``, ``operand_upper``
-``u_product_gate``          ``product_i``, ``product_q``, ``product_index``, ``product_upper``
-``u_packer_gate``           ``word_low``, ``word_high``, ``wr_index``
-``u_write_gate``            ``bus_data``
-``u_din_gate``              ``din``
-``u_copy_gate``             ``magnitude``, ``sum_i``, ``sum_q``
-``u_peak`` ``u_group_gate``  ``group_magnitude``, ``group_lane``, ``group_i``, ``group_q`` of its group
-``u_strip_gate``            ``strip_magnitude``, ``strip_lane``, ``strip_i``, ``strip_q``
-``u_best_gate``             ``best_offset``, ``result_magnitude``, ``result_i``, ``result_q``
-``u_root_gate``             ``root_data``
-``u_quarter_gate``          ``quarter_data`` of its quarter
-``u_bcast`` ``u_group_gate``  ``group_data`` of its group
-``u_vector_gate``           ``x``, ``y``, ``angle``, ``step``
-``u_timing_gate``           ``res_timing``
-==========================  ================================================================== Each
-group may stop because its only reader takes it under a condition that the
-gate's enable precedes by exactly one cycle: the lane copies are read only by
-the group registers at ``pass_end[2]``, the group registers only by the strip
-registers at ``pass_end[3]``, and the strip registers only at ``pass_end[4]``.
-A bank's data-in register is read only by its SRAM with select and write high,
-the store's write data only by the data-in registers, and each stage of the
-differential stage and of the broadcast only by the next stage when its valid
-is set (the lanes' accumulators already sit behind the ``group_valid``
-gates). The best and phase registers already loaded only under these enables.
+===============================  =============================================================================
+gate                             registers
+===============================  =============================================================================
+``u_beat_gate``                  ``history[0..15]``, ``early``, ``late``, ``operand_index``, ``operand_upper``
+``u_product_gate``               ``product_i``, ``product_q``, ``product_index``, ``product_upper``
+``u_packer_gate``                ``word_low``, ``word_high``, ``wr_index``
+``u_write_gate``                 ``bus_data``
+``u_din_gate``                   ``din``
+``u_copy_gate``                  ``magnitude``, ``sum_i``, ``sum_q``
+``u_group_gate`` of ``u_peak``   ``group_magnitude``, ``group_lane``, ``group_i``, ``group_q`` of its group
+``u_strip_gate``                 ``strip_magnitude``, ``strip_lane``, ``strip_i``, ``strip_q``
+``u_best_gate``                  ``best_offset``, ``result_magnitude``, ``result_i``, ``result_q``
+``u_root_gate``                  ``root_data``
+``u_quarter_gate``               ``quarter_data`` of its quarter
+``u_group_gate`` of ``u_bcast``  ``group_data`` of its group
+``u_vector_gate``                ``x``, ``y``, ``angle``, ``step``
+``u_timing_gate``                ``res_timing``
+===============================  =============================================================================
 
 Some registers stay on the free clock on purpose. The read mux keeps the
 ungated tree with its capture registers, since a branch of its own would take
