@@ -172,3 +172,37 @@ and 12, a table-write decode in ``u_cfg``, the pass counter and a request
 synchronizer without reset, and the capture state stuck in the capture-end
 term. None of them only holds a clock gate open. The testbench is held, so
 no run was added for them.
+
+Sign-off
+--------
+
+Trial 2's figures were recorded (``--record``, the checks that hold record
+figures), and its whole sign-off with the release bars then passed 29 checks
+and failed one:
+
+::
+
+  FAIL  rtl          5 of 6 items passed, 2954 s
+          fail registers: 203 of 7966 registers' next states differ from the RTL: u_cfg.cfg_out_data[0], ...
+          note: 950 registers of the RTL have no partner: u_diff.product_q[8], u_diff.product_q[21], ...
+          note: 950 registers of the final netlist have no partner: u_cfg.table_code[0][0], ...
+  SIGNOFF FAIL psync_e0 (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+
+The unpaired registers are the unpacked arrays behind clock gates: ``u_diff``'s
+delay line and products behind E0's gates, and ``u_cfg``'s per-table copies
+behind the gates that synthesis inferred. The final netlist names them as
+C0's does (``u_diff.history[0][0]``), and the 203 differing registers are
+those they feed. The equivalence checker proves E0's final netlist complete
+against E0's RTL, so the arrays are listed under ``[[retimed]]`` in E0's
+sign-off configuration with that reason. The rtl check alone then passed:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 1390 s
+          note: behind [[retimed]], and never changed in the random cycles: u_cfg.cfg_out_data[13], ... and 88 more
+          note: not a full proof: 245 of 28297 compare points rest on 20000 random cycles
+
+Every other check of that run passed: power 52.65 mW against the goal of at
+most 70.5 mW, IR drop 0.112%, DRC and LVS clean, the mutants 26 of 30 and 17
+of 20, gate-level simulation 24 of 24. The whole run with the release bars
+is run 030's.

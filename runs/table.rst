@@ -41,10 +41,14 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 024   D0 trial 3b, sign-off timing +0.081     0.00       +0.222/+0.065  0          0          3,402,633 um2 (65%)
 025   scan enable, A0 timing       +0.134     0.00       +0.253/+0.087  --         --         (layout of run 017)
 026   release 1.2, clean, PASS     +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
+027   C0 power by unit             --         --         --             --         --         (layout of run 026)
+028   extra DRC rules, D0 and E0   --         --         --             --         0          (D0 of run 024, E0 of 029)
+029   E0 trial 2, sign-off timing  +0.157     0.00       +0.232/+0.089  0          0          3,413,721 um2 (65%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
-is over C0's own core. Run 023 times C0's release layout with D0's period,
+is over C0's own core. Run 029's row is E0's layout (trial 2), over C0's core;
+its record gives trial 1's figures. Run 023 times C0's release layout with D0's period,
 and runs 024 to 026 give sign-off's figures; run 024's row is D0's release
 layout (trial 3b), over C0's core. The rows of runs 022 and 026 are A0's;
 their records give the other revisions', which equal runs 017, 021 and 024. Runs 011 to 016 were made on the layout of run 010.
