@@ -44,11 +44,13 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 027   C0 power by unit             --         --         --             --         --         (layout of run 026)
 028   extra DRC rules, D0 and E0   --         --         --             --         0          (D0 of run 024, E0 of 029)
 029   E0 trial 2, sign-off timing  +0.157     0.00       +0.232/+0.089  0          0          3,413,721 um2 (65%)
+030   release 1.3, E0 PASS         +0.157     0.00       +0.232/+0.089  --         0          3,413,721 um2 (65%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
 is over C0's own core. Run 029's row is E0's layout (trial 2), over C0's core;
-its record gives trial 1's figures. Run 023 times C0's release layout with D0's period,
+its record gives trial 1's figures. Run 030's row is E0's release sign-off;
+its clean run stopped on a full disk after A0's, whose figures equal run 026's. Run 023 times C0's release layout with D0's period,
 and runs 024 to 026 give sign-off's figures; run 024's row is D0's release
 layout (trial 3b), over C0's core. The rows of runs 022 and 026 are A0's;
 their records give the other revisions', which equal runs 017, 021 and 024. Runs 011 to 016 were made on the layout of run 010.
