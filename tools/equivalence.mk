@@ -8,9 +8,9 @@ EQ_WALL ?= 3600
 EQ_NETLIST ?= build/psync/placed.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the standard cells and the level's SRAMs, as design.json names them (SYNTH_MACROS)
 EQ_LIBS := $(EQ_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(EQ_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(EQ_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(foreach macro,$(SYNTH_MACROS),$(EQ_LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 comma := ,
 EQ_LIBERTY := $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBS),'$(lib)'))
 

@@ -22,10 +22,12 @@ SIM_BENCH_INC = $(call sim_json," ".join(d["bench"]["inc"]))
 SIM_PERIOD = $(call sim_json,d["clocks"][0]["period_ns"])
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_MACROS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+# the level's SRAM models, as design.json names its macros, and their shared core
+SIM_MACRO_NAMES = $(call sim_json," ".join(d["macros"]))
+SIM_MACROS = $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(SIM_MACRO_NAMES)) \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 SIM_CELLS := $(addprefix $(SIM_KIT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
-SIM_KIT_FILES := $(SIM_MACROS) $(SIM_CELLS)
+SIM_KIT_FILES = $(SIM_MACROS) $(SIM_CELLS)
 
 POPPY = poppy sim --seed $(SIM_SEED) --build-threads 2 --threads 1 --cache $(SIM_CACHE)
 

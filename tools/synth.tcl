@@ -6,13 +6,21 @@ set sources [lrange $argv 3 end]
 set pdk $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # libraries, standard cells first for the units
+# The SRAMs are those that the level's design.json names (SYNTH_MACROS), the product
+# store's first and the sign tables' second.
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {[info exists env(SYNTH_MACROS)] && $env(SYNTH_MACROS) ne ""} {
+    set macros $env(SYNTH_MACROS)
+}
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+foreach macro $macros {
+    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+}
 
 # Every flop becomes sg13g2_sdfrbpq_1 in layout, so synthesis maps to its plain twin only.
 # The design has no latches, clock gates come from the RTL (and for E0 from the clock gating
