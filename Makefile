@@ -38,6 +38,7 @@ include e0/sources.mk
 include flow/e0.mk
 include e0/bind_probe.mk
 include e0/proof.mk
+include f0/sources.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 

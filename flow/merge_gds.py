@@ -8,7 +8,9 @@ import klayout.db as db
 
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
 SRAM = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram")
-MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+# the SRAM masters; a level with other memories names its own in MACRO_MASTERS
+MACROS = os.environ.get("MACRO_MASTERS", "").split() or \
+    ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 VIA_LAYERS = {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0), "TopVia1": (125, 0)}
 
 

@@ -15,7 +15,11 @@ if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
 set thread_count 8
 set_thread_count $thread_count
 
+# the SRAM masters, the product store's first; a level with other memories names its own
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+  set macro_masters $::env(MACRO_MASTERS)
+}
 
 # corners
 define_corners slow fast

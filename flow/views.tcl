@@ -5,7 +5,11 @@ set views $::env(VIEWS)
 set design psync
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# the SRAM masters, the product store's first; a level with other memories names its own
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+  set macro_masters $::env(MACRO_MASTERS)
+}
 set corners {slow typ fast}
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/route.tcl

@@ -1,4 +1,4 @@
-include = ["signoff/psync.limits.toml", "signoff/psync_common.toml", "signoff/psync_modes.toml"]
+include = ["signoff/psync.limits.toml", "signoff/psync_common.toml", "signoff/psync_macros.toml", "signoff/psync_modes.toml"]
 design = "design.json"
 
 [files]

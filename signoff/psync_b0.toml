@@ -1,5 +1,5 @@
 # Revision B0: the metal-only ECO on the routed A0 database
-include = ["signoff/psync_b0.limits.toml", "signoff/psync_common.toml", "signoff/psync_modes.toml"]
+include = ["signoff/psync_b0.limits.toml", "signoff/psync_common.toml", "signoff/psync_macros.toml", "signoff/psync_modes.toml"]
 design = "eco/design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Revision C0: B0's function, laid out again as a full-layer stepping in a smaller outline
-include = ["signoff/psync_c0.limits.toml", "signoff/psync_common.toml", "signoff/psync_modes.toml"]
+include = ["signoff/psync_c0.limits.toml", "signoff/psync_common.toml", "signoff/psync_macros.toml", "signoff/psync_modes.toml"]
 design = "eco/design.json"
 
 [files]

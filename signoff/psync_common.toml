@@ -1,5 +1,5 @@
-# Port budgets, macros, crossings and scan of every revision. The modes, which carry
-# each level's core period, stand in the level's own files.
+# Port budgets, crossings and scan of every revision. The modes, which carry each
+# level's core period, and the memories stand in the level's own files.
 
 # Port budgets that the specification leaves to the implementation. Clock and reset
 # pins have the drivers of the other pins. In shift the tester drives and strobes every
@@ -57,13 +57,6 @@ input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
-
-# memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # correction handshake
 [[crossing]]

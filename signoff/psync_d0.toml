@@ -1,5 +1,5 @@
 # Revision D0: C0's function, outline and pins with the core clock at 130 MHz
-include = ["signoff/psync_d0.limits.toml", "signoff/psync_common.toml"]
+include = ["signoff/psync_d0.limits.toml", "signoff/psync_common.toml", "signoff/psync_macros.toml"]
 design = "d0/design.json"
 
 # The layout folder can name another, such as C0's, to time it with D0's constraints.
