@@ -40,7 +40,7 @@ proc find_macros {master pattern count} {
   }
   return $found
 }
-set banks [find_macros $bank_master $bank_pattern 14]
+set banks [find_macros $bank_master $bank_pattern $bank_count]
 set tables [find_macros $table_master $table_pattern 2]
 
 set site [[lindex [[block] getRows] 0] getSite]
@@ -68,20 +68,73 @@ proc place_pair {west east x y} {
   $east setPlacementStatus FIRM
 }
 
-set x [expr {$core_margin_x + $west_region_width}]
-for {set pair 0} {$pair < $west_pairs + $east_pairs} {incr pair} {
-  if {$pair == $west_pairs} {
-    set spine [list $x [expr {$x + $spine_width}]]
-    set x [expr {$x + $spine_width}]
-  } elseif {$pair > 0} {
-    set x [expr {$x + $pair_gap}]
+# A level can set every column by the west edge of its channel (macro_columns), each on one
+# of the channel offsets against the supply strap pitch that routed before (channel_offsets).
+# The spine and the side regions are then what the columns leave.
+proc place_column {west east channel_left} {
+  global west_orientation east_orientation pair_channel
+  set west_width [microns [[$west getMaster] getHeight]]
+  set west_x [expr {$channel_left - $west_width}]
+  place_macro -macro_name [$west getName] -location [list $west_x $::macro_bottom] -orientation $west_orientation -exact
+  $west setPlacementStatus FIRM
+  set right $channel_left
+  if {$east ne ""} {
+    set right [expr {$channel_left + $pair_channel}]
+    place_macro -macro_name [$east getName] -location [list $right $::macro_bottom] -orientation $east_orientation -exact
+    $east setPlacementStatus FIRM
+    set right [expr {$right + [microns [[$east getMaster] getHeight]]}]
+  } else {
+    set right [expr {$right + $pair_channel}]
   }
-  place_pair [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] $x $macro_bottom
+  return [list $west_x $right]
+}
+
+proc check_channel_offset {name channel_left} {
+  global channel_offsets topmetal1_pitch
+  set phase [expr {fmod($channel_left, $topmetal1_pitch)}]
+  foreach offset $channel_offsets {
+    if {abs($phase - $offset) < 0.001} { return }
+  }
+  error "floorplan: the channel of $name starts at $channel_left, [format %.2f $phase] um into the strap pitch, not at one of $channel_offsets"
+}
+
+if {[info exists macro_columns]} {
+  set spans {}
+  foreach column $macro_columns {
+    if {$column eq "spine"} {
+      lappend spans spine
+      continue
+    }
+    lassign $column kind indices channel_left
+    set group [expr {$kind eq "bank" ? $banks : $tables}]
+    set west [dict get $group [lindex $indices 0]]
+    set east [expr {[llength $indices] > 1 ? [dict get $group [lindex $indices 1]] : ""}]
+    check_channel_offset "$kind $indices" $channel_left
+    lappend spans [place_column $west $east $channel_left]
+  }
+  set spine_index [lsearch -exact $spans spine]
+  set spine [list [lindex $spans $spine_index-1 1] [lindex $spans $spine_index+1 0]]
+  set west_region_width [expr {[lindex $spans 0 0] - $core_margin_x}]
+  set east_region_width [expr {$core_right - [lindex $spans end 1]}]
+  set x [lindex $spans end 1]
+  puts "floorplan: west region [format %.2f $west_region_width] um, spine [format {%.2f to %.2f} {*}$spine],\
+    east region [format %.2f $east_region_width] um"
+} else {
+  set x [expr {$core_margin_x + $west_region_width}]
+  for {set pair 0} {$pair < $west_pairs + $east_pairs} {incr pair} {
+    if {$pair == $west_pairs} {
+      set spine [list $x [expr {$x + $spine_width}]]
+      set x [expr {$x + $spine_width}]
+    } elseif {$pair > 0} {
+      set x [expr {$x + $pair_gap}]
+    }
+    place_pair [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] $x $macro_bottom
+    set x [expr {$x + $pair_width}]
+  }
+  set x [expr {$x + $pair_gap}]
+  place_pair [dict get $tables 0] [dict get $tables 1] $x $macro_bottom
   set x [expr {$x + $pair_width}]
 }
-set x [expr {$x + $pair_gap}]
-place_pair [dict get $tables 0] [dict get $tables 1] $x $macro_bottom
-set x [expr {$x + $pair_width}]
 puts "floorplan: spine [format {%.2f to %.2f} {*}$spine], macros from y $macro_bottom, east region from x [format %.2f $x]"
 
 # back-to-back pairs under hard blockages, with no rows between them

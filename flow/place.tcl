@@ -122,6 +122,32 @@ proc buffer_bare_ports {master} {
   puts "place: $count ports buffered one by one"
 }
 
+# Registers whose D input a macro output drives go in front of that pin, clear of the
+# macro edge by gap um, ahead of legalization.
+proc place_at_macro_outputs {gap} {
+  set count 0
+  foreach macro [[block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set edge [$macro getBBox]
+    foreach output [$macro getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set pin [$output getBBox]
+      set east [expr {[$pin xMax] >= [$edge xMax]}]
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+        set flop [$load getInst]
+        set width [[$flop getMaster] getWidth]
+        set x [expr {$east ? [$pin xMax] + [dbu $gap] : [$pin xMin] - [dbu $gap] - $width}]
+        set y [expr {([$pin yMin] + [$pin yMax] - [[$flop getMaster] getHeight]) / 2}]
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "place: $count registers placed in front of the macro outputs that drive them"
+}
+
 open_stage floorplan
 load_timing
 set_routing_layers -signal $signal_layers
@@ -137,6 +163,7 @@ foreach inst [[block] getInsts] {
 # first global placement
 global_placement -timing_driven -density $place_density
 write_db $build/place_global.odb
+if {[info exists macro_output_gap]} { place_at_macro_outputs $macro_output_gap }
 
 # Spares and chains go in by the places of the first placement.
 insert_spares

@@ -1,6 +1,6 @@
 # Cells and hold buffers in the channels between the SRAMs of each pair
 #
-# CHANNEL_DB names the database. A channel is a gap of 30 to 100 um between two
+# CHANNEL_DB names the database. A channel is a gap of 40 to 100 um between two
 # neighbouring macros, over the height that both cover.
 
 read_db $::env(CHANNEL_DB)
@@ -20,7 +20,7 @@ set macros [lsort -integer -index 0 $macros]
 set channels {}
 foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
   set gap [expr {([lindex $right 0] - [lindex $left 1]) / double($dbu)}]
-  if {$gap > 30 && $gap < 100} {
+  if {$gap > 40 && $gap < 100} {
     lappend channels [list [lindex $left 1] [lindex $right 0] \
       [expr {max([lindex $left 2], [lindex $right 2])}] [expr {min([lindex $left 3], [lindex $right 3])}] \
       "[lindex $left 4] [lindex $right 4]"]

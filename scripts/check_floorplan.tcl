@@ -68,19 +68,44 @@ proc macros {master pattern} {
 }
 set banks [macros $bank_master $bank_pattern]
 set tables [macros $table_master $table_pattern]
-verdict macro_count [expr {[dict size $banks] == 14 && [dict size $tables] == 2}] "[dict size $banks] banks, [dict size $tables] tables"
+verdict macro_count [expr {[dict size $banks] == $bank_count && [dict size $tables] == 2}] "[dict size $banks] banks, [dict size $tables] tables"
 
-# pairs: west R90 (W), east its mirror MXR90 (FW), pins facing a shared channel, bit i level
+# pairs: west R90 (W), east its mirror MXR90 (FW), pins facing a shared channel, bit i level;
+# an odd last bank stands alone, R90, with a channel of its own
 set pairs {}
-for {set pair 0} {$pair < 7} {incr pair} {
-  lappend pairs [list [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] 64]
+for {set bank 0} {$bank < $bank_count} {incr bank 2} {
+  set east [expr {$bank + 1 < $bank_count ? [dict get $banks [expr {$bank + 1}]] : ""}]
+  lappend pairs [list [dict get $banks $bank] $east 64]
 }
 lappend pairs [list [dict get $tables 0] [dict get $tables 1] 32]
+set macro_boxes [lmap inst [concat [dict values $banks] [dict values $tables]] { $inst getBBox }]
+proc next_macro_east {x} {
+  set nearest ""
+  foreach box $::macro_boxes {
+    if {[$box xMin] >= $x && ($nearest eq "" || [$box xMin] < $nearest)} { set nearest [$box xMin] }
+  }
+  return $nearest
+}
 set index 0
 foreach pair $pairs {
   lassign $pair west east bits
   set name "P$index"
-  if {$index == 7} { set name tables }
+  if {$index == [llength $pairs] - 1} { set name tables }
+  if {$east eq ""} {
+    verdict orientation [expr {[$west getOrient] eq $west_orientation}] "$name: alone, [$west getOrient]"
+    set neighbour [next_macro_east [[$west getBBox] xMax]]
+    set channel [um [expr {$neighbour eq "" ? [$core xMax] - [[$west getBBox] xMax] : $neighbour - [[$west getBBox] xMax]}]]
+    verdict channel [expr {$channel >= $pair_channel - 1.0}] [format "%s: %.2f um free in front of the pin edge" $name $channel]
+    set facing 1
+    foreach bus {A_DIN A_DOUT} {
+      for {set bit 0} {$bit < $bits} {incr bit} {
+        if {[[[$west findITerm "$bus\[$bit\]"] getBBox] xMax] != [[$west getBBox] xMax]} { set facing 0 }
+      }
+    }
+    verdict bit_heights $facing "$name: alone, pins facing the channel: [expr {$facing ? "yes" : "no"}]"
+    incr index
+    continue
+  }
   set ok [expr {[$west getOrient] eq $west_orientation && [$east getOrient] eq $east_orientation}]
   verdict orientation $ok "$name: west [$west getOrient], east [$east getOrient]"
   set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
@@ -100,11 +125,14 @@ foreach pair $pairs {
   incr index
 }
 
+# the east macro of a column, or its only one
+proc column_east {pair} { expr {[lindex $pair 1] ne "" ? [lindex $pair 1] : [lindex $pair 0]} }
+
 # keep-outs between back-to-back pairs
 set ordered [lsort -integer -index 0 [lmap pair $pairs { list [[[lindex $pair 0] getBBox] xMin] $pair }]]
 set gaps {}
 for {set position 0} {$position < [llength $ordered] - 1} {incr position} {
-  set left [lindex [lindex $ordered $position] 1 1]
+  set left [column_east [lindex [lindex $ordered $position] 1]]
   set right [lindex [lindex $ordered [expr {$position + 1}]] 1 0]
   set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
   if {$gap < 2 * $pair_gap} { lappend gaps [list $left $right $gap] }
@@ -116,7 +144,10 @@ foreach gap $gaps {
   set x1 [[$right getBBox] xMin]
   set y0 [[$left getBBox] yMin]
   set y1 [[$left getBBox] yMax]
-  if {abs($width - $pair_gap) > 1.0} { lappend gap_faults [format "gap of %.2f um" $width] }
+  # Columns set by their channels' offsets keep gaps of pair_gap to twice that.
+  if {[info exists macro_columns] ? $width < $pair_gap - 1.0 || $width >= 2 * $pair_gap : abs($width - $pair_gap) > 1.0} {
+    lappend gap_faults [format "gap of %.2f um" $width]
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -138,7 +169,8 @@ foreach gap $gaps {
     }
   }
 }
-verdict keepouts [expr {[llength $gaps] == 6 && ![llength $gap_faults]}] \
+set expected_gaps [expr {[info exists keepout_gaps] ? $keepout_gaps : 6}]
+verdict keepouts [expr {[llength $gaps] == $expected_gaps && ![llength $gap_faults]}] \
   "[llength $gaps] back-to-back gaps under blockages[expr {[llength $gap_faults] ? ": [lrange $gap_faults 0 4]" : ""}]"
 
 # pins by edge, signal pins on Metal1 to Metal5, supplies on TopMetal1
@@ -412,16 +444,18 @@ verdict spares [expr {$farthest <= 75.0}] [format "%d clusters, %.2f%% of the ce
 
 # Spare density by region. Full clusters must stand densest in the lane band, so each
 # region's full-cluster cell area is taken over its row area; all spares are shown beside.
-set field [lmap pair $pairs { list [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox] }]
+set field [lmap pair $pairs { list [[lindex $pair 0] getBBox] [[column_east $pair] getBBox] }]
 set field_bottom [tcl::mathfunc::min {*}[lmap boxes $field { expr {min([[lindex $boxes 0] yMin], [[lindex $boxes 1] yMin])} }]]
 set field_left [tcl::mathfunc::min {*}[lmap boxes $field { [lindex $boxes 0] xMin }]]
 set field_right [tcl::mathfunc::max {*}[lmap boxes $field { [lindex $boxes 1] xMax }]]
 set columns {}
 set index 0
-foreach boxes $field {
+foreach boxes $field pair $pairs {
   lassign $boxes west east
-  set name [expr {$index == 7 ? "channel_tables" : "channel_P$index"}]
-  lappend columns [list $name [$west xMax] [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+  set name [expr {$index == [llength $pairs] - 1 ? "channel_tables" : "channel_P$index"}]
+  # a lone macro's channel reaches to the next column
+  set channel_right [expr {[lindex $pair 1] ne "" ? [$east xMin] : [next_macro_east [$west xMax]]}]
+  lappend columns [list $name [$west xMax] $channel_right [expr {min([$west yMax], [$east yMax])}]]
   incr index
 }
 set ordered [lsort -integer -index 0 [lmap boxes $field { list [[lindex $boxes 0] xMin] [[lindex $boxes 1] xMax] [[lindex $boxes 0] yMax] [[lindex $boxes 1] yMax] }]]
@@ -434,7 +468,6 @@ foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
   }
 }
 lappend columns [list spine {*}$spine_gap]
-set macro_boxes [lmap inst [concat [dict values $banks] [dict values $tables]] { $inst getBBox }]
 
 proc region_of {x y} {
   global field_bottom field_left field_right columns macro_boxes

@@ -9,7 +9,8 @@ set sdc [expr {[info exists ::env(SDC)] ? [file normalize $::env(SDC)] : "$root/
 set threads [expr {[info exists ::env(CLOCK_THREADS)] ? $::env(CLOCK_THREADS) : 4}]
 set modes {func shift}
 set corners {slow fast}
-set sram_count 16
+# a level with other memories names their count and masters
+set sram_count [expr {[info exists ::env(CLOCK_SRAMS)] ? $::env(CLOCK_SRAMS) : 16}]
 
 # Liberty corner of the cells and of the SRAMs; the parasitics are named after the cells' corner.
 set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -26,6 +27,7 @@ proc measure {mode corner report} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
   set masters [list $bank_master $table_master]
+  if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} { set masters $::env(MACRO_MASTERS) }
 
   read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
   foreach master $masters { read_liberty $sram_dir/lib/${master}_[dict get $sram_corner $corner].lib }

@@ -37,7 +37,7 @@ def main(def_path, png_path, image_width):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
-                      [os.path.join(sram, name) for name in os.listdir(sram) if name.startswith("RM_IHPSG13_1P_512x")])
+                      [os.path.join(sram, name) for name in os.listdir(sram) if name.startswith(("RM_IHPSG13_1P_512x", "RM_IHPSG13_1P_1024x"))])
 
     text = open(def_path).read()
     unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -22,6 +22,7 @@ set pair_channel 70.0
 set pair_gap 20.0
 set west_pairs 4
 set east_pairs 3
+set bank_count 14
 
 # regions around the macros
 set west_region_width 300.0
