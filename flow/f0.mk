@@ -45,12 +45,12 @@ OFFSET_PROBE := $(F0_LAYOUT)/offset_probe
 f0-offset-probe: $(F0_LAYOUT)/synth/psync.v
 	rm -rf $(OFFSET_PROBE)
 	mkdir -p $(OFFSET_PROBE)/settings $(OFFSET_PROBE)/logs $(OFFSET_PROBE)/reports
-	sed 's/{bank {6} 3467.82}/{bank {6} 3466.38}/' flow/settings/f0/floorplan.tcl > $(OFFSET_PROBE)/settings/floorplan.tcl
+	sed 's/{bank {6} 3587.82}/{bank {6} 3586.38}/' flow/settings/f0/floorplan.tcl > $(OFFSET_PROBE)/settings/floorplan.tcl
 	! cmp -s flow/settings/f0/floorplan.tcl $(OFFSET_PROBE)/settings/floorplan.tcl
 	if BUILD=$(OFFSET_PROBE) FLOW_SETTINGS="$(F0_SETTINGS) $(OFFSET_PROBE)/settings" NETLIST=$(F0_LAYOUT)/synth/psync.v \
 		MACRO_MASTERS="$(F0_MACROS)" $(PNR_RUN) flow/floorplan.tcl > $(OFFSET_PROBE)/floorplan.log 2>&1; then \
 		echo "f0-offset-probe: FAIL, the floorplan took a channel off the offsets"; exit 1; fi
-	grep -F 'floorplan: the channel of bank 6 starts at 3466.38' $(OFFSET_PROBE)/floorplan.log \
+	grep -F 'floorplan: the channel of bank 6 starts at 3586.38' $(OFFSET_PROBE)/floorplan.log \
 		|| { tail -5 $(OFFSET_PROBE)/floorplan.log; echo "f0-offset-probe: FAIL, the floorplan stopped for another reason"; exit 1; }
 	echo "f0-offset-probe: the floorplan stopped on the channel off the offsets"
 

@@ -122,30 +122,82 @@ proc buffer_bare_ports {master} {
   puts "place: $count ports buffered one by one"
 }
 
-# Registers whose D input a macro output drives go in front of that pin, clear of the
-# macro edge by gap um, ahead of legalization.
-proc place_at_macro_outputs {gap} {
-  set count 0
+# Registers that take a macro output at D, or drive a macro input from Q, go in front of
+# that pin, clear of the macro edge by gap um, ahead of legalization. Returns them.
+proc place_at_macro_pins {gap} {
+  set placed {}
   foreach macro [[block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set edge [$macro getBBox]
-    foreach output [$macro getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      set pin [$output getBBox]
-      set east [expr {[$pin xMax] >= [$edge xMax]}]
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
-        set flop [$load getInst]
+    foreach pin [$macro getITerms] {
+      if {[$pin getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} continue
+      set box [$pin getBBox]
+      set east [expr {[$box xMax] >= [$edge xMax]}]
+      foreach other [[$pin getNet] getITerms] {
+        set flop [$other getInst]
+        if {[$flop getMaster] eq [$macro getMaster] || [dict exists $placed [$flop getName]]} continue
+        set port [[$other getMTerm] getName]
+        if {!([$pin isOutputSignal] && $port eq "D") && !([$pin isInputSignal] && $port eq "Q")} continue
         set width [[$flop getMaster] getWidth]
-        set x [expr {$east ? [$pin xMax] + [dbu $gap] : [$pin xMin] - [dbu $gap] - $width}]
-        set y [expr {([$pin yMin] + [$pin yMax] - [[$flop getMaster] getHeight]) / 2}]
+        set x [expr {$east ? [$box xMax] + [dbu $gap] : [$box xMin] - [dbu $gap] - $width}]
+        set y [expr {([$box yMin] + [$box yMax] - [[$flop getMaster] getHeight]) / 2}]
         $flop setLocation $x $y
         $flop setPlacementStatus PLACED
-        incr count
+        dict set placed [$flop getName] $flop
       }
     }
   }
-  puts "place: $count registers placed in front of the macro outputs that drive them"
+  puts "place: [dict size $placed] registers placed in front of the macro pins they take or drive"
+  return $placed
+}
+
+# Registers of the patterns go to the centre of the placed registers that feed them
+# through at most three gates, such as a merge register between its two capture registers.
+proc place_at_sources {patterns placed} {
+  set count 0
+  foreach flop [matching $patterns] {
+    set sources {}
+    set nets [list [[$flop findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set inst [$driver getInst]
+          if {[dict exists $placed [$inst getName]]} {
+            dict set sources [$inst getName] $inst
+          } elseif {$depth < 3 && [[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] eq "NULL"} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal]} { lappend next [$input getNet] }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {![dict size $sources]} continue
+    set sum_x 0
+    set sum_y 0
+    dict for {name source} $sources {
+      lassign [$source getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $flop setLocation [expr {$sum_x / [dict size $sources]}] [expr {$sum_y / [dict size $sources]}]
+    $flop setPlacementStatus PLACED
+    incr count
+  }
+  puts "place: $count registers placed between the registers that feed them"
+}
+
+proc matching {patterns} {
+  lsearch -all -inline -not -exact [lmap inst [[block] getInsts] {
+    set name [$inst getName]
+    set found ""
+    foreach pattern $patterns { if {[string match $pattern $name]} { set found $inst; break } }
+    set found
+  }] ""
 }
 
 open_stage floorplan
@@ -163,7 +215,10 @@ foreach inst [[block] getInsts] {
 # first global placement
 global_placement -timing_driven -density $place_density
 write_db $build/place_global.odb
-if {[info exists macro_output_gap]} { place_at_macro_outputs $macro_output_gap }
+if {[info exists macro_pin_gap]} {
+  set pin_registers [place_at_macro_pins $macro_pin_gap]
+  place_at_sources $channel_followers $pin_registers
+}
 
 # Spares and chains go in by the places of the first placement.
 insert_spares

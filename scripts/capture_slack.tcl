@@ -22,8 +22,10 @@ foreach bank [lsort -dictionary [lsearch -all -inline -regexp [lmap inst [[ord::
     if {$flop eq ""} { error "capture: no capture register of bank $index bit $bit" }
     set box [[sta::sta_to_db_inst $flop] getBBox]
     set pin [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
-    set distance [expr {hypot(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0,
-                              ([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    # from the pin shape to the nearest point of the register's outline
+    set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+    set distance [expr {hypot($dx, $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set farthest [expr {max($farthest, $distance)}]
   }
   puts [format "capture: bank %s worst capture slack %.3f ns at %s, farthest register %.1f um from its DOUT pin" \

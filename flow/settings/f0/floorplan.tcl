@@ -14,18 +14,19 @@ set macro_columns {
   {bank {0 1} 400.62}
   {bank {2 3} 1173.42}
   spine
-  {bank {4 5} 2701.74}
-  {bank {6} 3467.82}
-  {table {0 1} 3753.42}
+  {bank {4 5} 2821.74}
+  {bank {6} 3587.82}
+  {table {0 1} 3873.42}
 }
 
-# The field is 593 um narrower than C0's. The spine (785.62 um) and the east region
-# (478.74 um) share that width by what they hold, about 163,000 and 97,000 um2 of placed
-# cells, and the phase estimator joins the loop filter east, out of the lane band.
+# The field is 593 um narrower than C0's. The spine (905.62 um) and the east region
+# (358.74 um) share that width by what they hold, about 189,000 and 55,000 um2 of placed
+# cells. The phase estimator leaves the lane band for the spine, above the strip maximum
+# that feeds it; in the east region it drew the peak search's logic into bank 6's channel.
 set unit_regions {
   west  {u_cdc?* u_reset_fe?*}
-  spine {u_fft_rx?* u_diff?* u_store?*}
-  east  {u_cfg?* u_loop?* u_phase?*}
+  spine {u_fft_rx?* u_diff?* u_store?* u_phase?*}
+  east  {u_cfg?* u_loop?*}
 }
 
 # back-to-back columns under keep-outs: banks 1 and 2, banks 5 and 6

@@ -1,5 +1,9 @@
 # Revision F0 placement: what differs from C0
 
-# The 1024x64's clock to DOUT takes 0.85 ns more than the 512x64's, so every read capture
-# register stands right at its DOUT pin.
-set macro_output_gap 1.0
+# The registers at the SRAM pins (capture, data-in, address and control) stand right in
+# front of their pins, so that the bank bus and the read data cross the 336 um macros bit
+# by bit at their own pin heights, and the merge registers between their two capture
+# registers. The 1024x64's clock to DOUT takes 0.85 ns more than the 512x64's, so the
+# capture registers also gain by it.
+set macro_pin_gap 1.0
+set channel_followers {u_rdmux?merge*}
