@@ -39,6 +39,9 @@ include flow/e0.mk
 include e0/bind_probe.mk
 include e0/proof.mk
 include f0/sources.mk
+include flow/f0.mk
+include f0/bench.mk
+include f0/proofs.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
@@ -52,6 +55,10 @@ export FLOW_SETTINGS CORE_PERIOD
 # pins it takes (PIN_REFERENCE). Its floorplan and placement follow that file's content.
 PIN_REFERENCE ?=
 export PIN_REFERENCE
+
+# A level with other memories than A0's names their masters for the layout steps.
+MACRO_MASTERS ?=
+export MACRO_MASTERS
 settings = flow/settings/$(1).tcl $(foreach dir,$(FLOW_SETTINGS),$(wildcard $(dir)/$(1).tcl))
 
 STAGES := floorplan place cts grt route eco
@@ -123,34 +130,41 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-offs of A0, B0, C0, D0 and E0, one after another, and beside them the
-# project's own checks of the five revisions: the region fill of C0, D0 and E0 at
-# placement, the floorplan, scan and spare rules on the routed layout, the bound
-# assertions and the long loop-limit run, the scan shift through every chain, the
-# four-state reset check of the RTL and of the final netlist, TopMetal2 spacing, the
-# complete equivalence proof of the final netlist, for B0 the layer XOR against A0 with
-# its probe, for D0 and E0 their abstracts' pins against C0's, and for E0 the open-enable
-# proof and the probes of that proof, of its gate properties and of the scan step's gate check. The clock arrivals read each
-# sign-off's parasitics, so they follow it. Every step runs and keeps its log in
-# STEP_DIR, and the target fails if any step failed or left no status.
+# The whole sign-offs of A0 to F0, one after another, and beside them the project's own
+# checks of the six revisions: the region fill of C0 to F0 at placement, the floorplan,
+# scan and spare rules on the routed layout, the bound assertions and the long loop-limit
+# run, the scan shift through every chain, the four-state reset check of the RTL and of
+# the final netlist, TopMetal2 spacing, the complete equivalence proof of the final
+# netlist, for B0 the layer XOR against A0 with its probe, for D0, E0 and F0 their
+# abstracts' pins against C0's, for E0 the open-enable proof and the probes of that
+# proof, of its gate properties and of the scan step's gate check, for F0 the scan step's
+# gate check, the probes of its channel offsets and bank checker, and its port activity
+# against E0's with that comparison's probe, and the survivor proofs and probes of E0 and
+# F0. The clock arrivals read each sign-off's parasitics, so they follow it. Every step
+# runs and keeps its log in STEP_DIR, and the target fails if any step failed or left no
+# status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
 SIGNOFF_OUT_C0 ?= build/signoff/psync_c0
 SIGNOFF_OUT_D0 ?= build/signoff/psync_d0
 SIGNOFF_OUT_E0 ?= build/signoff/psync_e0
+SIGNOFF_OUT_F0 ?= build/signoff/psync_f0
 STEP_DIR ?= build/signoff/steps
 export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
-	e0-signoff e0-clocks
+	e0-signoff e0-clocks f0-signoff f0-clocks
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
 	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins \
 	e0-regions e0-floorplan e0-bind e0-bind-probe e0-open-proof e0-open-proof-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
-	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins
+	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins \
+	f0-regions f0-floorplan f0-offset-probe f0-bind f0-tb-probe f0-loop-limits f0-scan f0-scan-gates f0-xcheck-rtl \
+	f0-xcheck-netlist f0-tm2 f0-equiv f0-pins f0-compare f0-compare-probe \
+	e0-mutant-proofs e0-survivor-probes f0-mutant-proofs f0-survivor-probes mutant-proofs-gate-probe
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -160,7 +174,7 @@ LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
 LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
-signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0 e0
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0 e0 f0
 	rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
 	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -181,6 +195,10 @@ signoff-runs:
 	$(STEP) e0-signoff signoff run signoff/psync_e0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_E0)
 	$(STEP) e0-clocks env CLOCK_DEF=$(E0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_E0)/parasitics \
 		CLOCK_OUT=$(E0_LAYOUT)/reports/clocks $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) f0-signoff signoff run signoff/psync_f0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_F0)
+	$(STEP) f0-clocks env CLOCK_DEF=$(F0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_F0)/parasitics \
+		CLOCK_OUT=$(F0_LAYOUT)/reports/clocks CLOCK_SRAMS=9 MACRO_MASTERS="$(F0_MACROS)" \
+		$(OPENROAD_RUN) scripts/clock_report.tcl
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -244,6 +262,29 @@ signoff-checks:
 	$(STEP) e0-tm2 python3 scripts/tm2_spacing.py $(E0_LAYOUT)/final.gds
 	$(STEP) e0-equiv $(MAKE) --no-print-directory e0-equiv
 	$(STEP) e0-pins $(MAKE) --no-print-directory e0-pins
+	$(STEP) f0-regions $(MAKE) --no-print-directory f0-region-fill
+	$(STEP) f0-floorplan env BUILD=$(F0_LAYOUT) CHECK_DEF=$(F0_LAYOUT)/final.def FLOW_SETTINGS="$(F0_SETTINGS)" \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) f0-offset-probe $(MAKE) --no-print-directory f0-offset-probe
+	$(STEP) f0-bind $(MAKE) --no-print-directory bench-f0-bind
+	$(STEP) f0-tb-probe $(MAKE) --no-print-directory f0-tb-probe
+	$(STEP) f0-loop-limits $(MAKE) --no-print-directory f0-loop-limits
+	$(STEP) f0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(F0_LAYOUT)/final.v DESIGN_JSON=$(F0_JSON) \
+		SCAN_REPORT=$(F0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_f0_scan
+	$(STEP) f0-scan-gates $(MAKE) --no-print-directory f0-scan-gates
+	$(STEP) f0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(F0_JSON) SIM_DIR=build/sim_f0_xcheck
+	$(STEP) f0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(F0_LAYOUT)/final.v DESIGN_JSON=$(F0_JSON) \
+		SIM_DIR=build/sim_f0_xcheck
+	$(STEP) f0-tm2 python3 scripts/tm2_spacing.py $(F0_LAYOUT)/final.gds
+	$(STEP) f0-equiv $(MAKE) --no-print-directory f0-equiv
+	$(STEP) f0-pins $(MAKE) --no-print-directory f0-pins
+	$(STEP) f0-compare $(MAKE) --no-print-directory f0-compare
+	$(STEP) f0-compare-probe $(MAKE) --no-print-directory f0-compare-probe
+	$(STEP) e0-mutant-proofs $(MAKE) --no-print-directory e0-mutant-proofs
+	$(STEP) e0-survivor-probes $(MAKE) --no-print-directory e0-survivor-probes
+	$(STEP) f0-mutant-proofs $(MAKE) --no-print-directory f0-mutant-proofs
+	$(STEP) f0-survivor-probes $(MAKE) --no-print-directory f0-survivor-probes
+	$(STEP) mutant-proofs-gate-probe $(MAKE) --no-print-directory mutant-proofs-gate-probe
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -1,17 +1,17 @@
-// E0 clock gate checks, bound into psync and its units
+// E0 clock gate checks and checks on surviving mutants, bound into psync and its units
 
 `timescale 1ns/1ps
 
 package psync_e0_gate_pkg;
 
-  localparam int KINDS = 14;
+  localparam int KINDS = 15;
 
   typedef enum int {
     BEAT, PRODUCT, PACKER, WRITE, DIN, COPY, PEAK_GROUP, STRIP, BEST, ROOT, QUARTER,
-    BCAST_GROUP, VECTOR, TIMING
+    BCAST_GROUP, VECTOR, TIMING, REGISTER_WRITE
   } kind_t;
 
-  // per gate kind, over all its instances
+  // per kind, over all its instances
   int unsigned checks [KINDS];
   int unsigned bound [KINDS];
   int unsigned exercised [KINDS];
@@ -32,7 +32,8 @@ package psync_e0_gate_pkg;
       QUARTER:     return "quarter";
       BCAST_GROUP: return "broadcast group";
       VECTOR:      return "vector";
-      default:     return "timing";
+      TIMING:      return "timing";
+      default:     return "register write";
     endcase
   endfunction
 
@@ -256,15 +257,17 @@ module psync_e0_store_checks (
 endmodule
 
 // din of one bank, as its macro takes it
-module psync_e0_bank_checks (
-  input logic        clk,
-  input logic        rst_n,
-  input logic [3:0]  bank,
-  input logic        select,
-  input logic        write,
-  input logic [8:0]  addr,
-  input logic [63:0] bus_data,
-  input logic [63:0] din
+module psync_e0_bank_checks #(
+  parameter int ADDRESS_BITS = 9
+) (
+  input logic                    clk,
+  input logic                    rst_n,
+  input logic [3:0]              bank,
+  input logic                    select,
+  input logic                    write,
+  input logic [ADDRESS_BITS-1:0] addr,
+  input logic [63:0]             bus_data,
+  input logic [63:0]             din
 );
 
   import psync_e0_gate_pkg::*;
@@ -287,7 +290,8 @@ endmodule
 
 // Lane copies, read by the peak search's group registers at pass_end[2]. This
 // is bound into psync so that each lane has its index, and it reaches into the
-// lanes by name.
+// lanes by name. The magnitude is also checked against the copied sums, since
+// the shadow takes it from the lane's own abs_i and abs_q.
 module psync_e0_lane_checks #(
   parameter int LANES = 24
 ) (
@@ -297,6 +301,10 @@ module psync_e0_lane_checks #(
 );
 
   import psync_e0_gate_pkg::*;
+
+  function automatic logic [24:0] absolute(logic signed [23:0] value);
+    return value < 0 ? 25'(-25'(value)) : 25'(value);
+  endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_copy
     logic [24:0] shadow_magnitude;
@@ -320,6 +328,15 @@ module psync_e0_lane_checks #(
                  == {shadow_magnitude, shadow_sum_i, shadow_sum_q})
       else $error("E0 gate gen_lane[%0d].u_lane.u_copy_gate: magnitude %0d at pass_end[2], ungated %0d",
                   lane, $sampled(gen_lane[lane].u_lane.magnitude), $sampled(shadow_magnitude));
+
+    logic [24:0] sum_magnitude;
+
+    assign sum_magnitude = absolute(gen_lane[lane].u_lane.sum_i) + absolute(gen_lane[lane].u_lane.sum_q);
+
+    magnitude_sum: assert property (@(posedge clk) disable iff (!rst_n)
+        read |-> gen_lane[lane].u_lane.magnitude == sum_magnitude)
+      else $error("E0 lane gen_lane[%0d].u_lane: magnitude %0d at pass_end[2], |sum_i| + |sum_q| %0d",
+                  lane, $sampled(gen_lane[lane].u_lane.magnitude), $sampled(sum_magnitude));
 
     psync_e0_gate_count #(.KIND(COPY)) u_count (.clk(clk), .rst_n(rst_n), .check(read));
   end
@@ -606,13 +623,61 @@ module psync_e0_phase_checks (
 
 endmodule
 
-// Counts of every gate kind. A line is printed each time the counts have been
+// Every configuration register loads only from a value word that the link
+// takes for a write packet to its address. A stray strobe that rewrites the
+// same value leaves the registers unchanged, so the strobes are checked.
+module psync_e0_cfg_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       cfg_in_valid,
+  input logic       cfg_in_ready,
+  input logic       cfg_in_first,
+  input logic [1:0] packet_state,
+  input logic [7:0] packet_address,
+  input logic       write_control,
+  input logic       write_range,
+  input logic       write_threshold,
+  input logic       write_gains,
+  input logic [1:0] write_table,
+  input logic [1:0] write_tgain,
+  input logic       write_status
+);
+
+  import psync_e0_gate_pkg::*;
+
+  localparam int REGISTERS = 9;
+
+  logic [REGISTERS-1:0]      strobe;
+  logic [REGISTERS-1:0][7:0] address;
+  logic                      value_taken;
+
+  assign strobe  = {write_status, write_tgain, write_table, write_gains, write_threshold, write_range,
+                    write_control};
+  assign address = {8'h10, 8'h0B, 8'h0A, 8'h09, 8'h08, 8'h04, 8'h03, 8'h02, 8'h01};
+
+  // the second word of a write packet
+  assign value_taken = cfg_in_valid && cfg_in_ready && !cfg_in_first && packet_state == 2'd1;
+
+  for (genvar register = 0; register < REGISTERS; register++) begin : gen_register
+    register_write: assert property (@(posedge clk) disable iff (!rst_n)
+        strobe[register] |-> value_taken && packet_address == address[register])
+      else $error("E0 cfg u_cfg: register 0x%02h written without a value word taken for it (address 0x%02h, state %0d)",
+                  address[register], $sampled(packet_address), $sampled(packet_state));
+  end
+
+  psync_e0_gate_count #(.KIND(REGISTER_WRITE)) u_count (.clk(clk), .rst_n(rst_n), .check(|strobe));
+
+endmodule
+
+// Counts of every kind of check. A line is printed each time the counts have been
 // still for 32 cycles, because the bench's pass line must stay last, so the last
 // such line of a run holds its totals. At the end, every kind must be bound as
 // often as the design has instances of it, and in a run with results every
-// instance must have been checked.
+// instance must have been checked. The lane and bank counts are read from the
+// design at the bind, so a level with another store checks its own.
 module psync_e0_gate_summary #(
-  parameter int LANES = 24
+  parameter int LANES = 24,
+  parameter int BANKS
 ) (
   input logic clk,
   input logic rst_n,
@@ -630,7 +695,7 @@ module psync_e0_gate_summary #(
 
   function automatic int unsigned instances(int kind);
     case (kind)
-      DIN:                     return 14;
+      DIN:                     return BANKS;
       COPY:                    return LANES;
       PEAK_GROUP, BCAST_GROUP: return LANES / 4;
       QUARTER:                 return 4;
@@ -722,7 +787,7 @@ bind psync_store psync_e0_store_checks u_e0_store_checks (
   .bus_data  (bus_data)
 );
 
-bind psync_bank psync_e0_bank_checks u_e0_bank_checks (
+bind psync_bank psync_e0_bank_checks #(.ADDRESS_BITS($bits(addr))) u_e0_bank_checks (
   .clk      (clk),
   .rst_n    (rst_n),
   .bank     (BANK),
@@ -795,7 +860,24 @@ bind psync_phase psync_e0_phase_checks u_e0_phase_checks (
   .res_timing   (res_timing)
 );
 
-bind psync psync_e0_gate_summary #(.LANES(LANES)) u_e0_gate_summary (
+bind psync_cfg psync_e0_cfg_checks u_e0_cfg_checks (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .cfg_in_valid    (cfg_in_valid),
+  .cfg_in_ready    (cfg_in_ready),
+  .cfg_in_first    (cfg_in_first),
+  .packet_state    (packet_state),
+  .packet_address  (packet_address),
+  .write_control   (write_control),
+  .write_range     (write_range),
+  .write_threshold (write_threshold),
+  .write_gains     (write_gains),
+  .write_table     (write_table),
+  .write_tgain     (write_tgain),
+  .write_status    (write_status)
+);
+
+bind psync psync_e0_gate_summary #(.LANES(LANES), .BANKS($bits(bank_valid))) u_e0_gate_summary (
   .clk          (clk_core),
   .rst_n        (rst_n),
   .result_valid (result_valid)

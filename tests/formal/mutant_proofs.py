@@ -277,17 +277,25 @@ endmodule
 """
 
 
-def mutant_source(name):
+def rtl_file(path, rtl_dir):
+    if rtl_dir is None:
+        return ROOT / path
+    return rtl_dir / Path(path).name
+
+
+def mutant_source(name, rtl_dir=None, extra_edits=()):
     spec = MUTANTS[name]
-    text = (ROOT / spec["file"]).read_text()
-    for old, new in spec["edits"]:
+    path = rtl_file(spec["file"], rtl_dir)
+    shown = spec["file"] if rtl_dir is None else str(path)
+    text = path.read_text()
+    for old, new in spec["edits"] + list(extra_edits):
         count = text.count(old)
         if count != 1:
-            raise SystemExit(f"{name}: {count} matches for {old.strip()!r} in {spec['file']}")
+            raise SystemExit(f"{name}: {count} matches for {old.strip()!r} in {shown}")
         text = text.replace(old, new)
     header = f"module {spec['module']} "
     if text.count(header) != 1:
-        raise SystemExit(f"{name}: no single module {spec['module']} in {spec['file']}")
+        raise SystemExit(f"{name}: no single module {spec['module']} in {shown}")
     return text.replace(header, f"module {spec['module']}_mutant ")
 
 
@@ -304,21 +312,75 @@ SOURCES = {
 }
 
 
-def write_job(name, folder, free_test_mode, depth):
+# A level with clock gates (E0 on) has a latch gate in psync_clock_gate, which
+# wraps a kit cell, so the job reads this model of the cell in its place.
+CLOCK_GATE = """\
+module psync_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+  logic open;
+
+  always_latch if (!clk) open = enable | test_enable;
+  assign gated_clk = clk & open;
+endmodule
+"""
+
+INSTANCE = re.compile(r"^ *(psync_\w+?)(?:_mutant)?(?: #\(.*\))? u_\w+ \(", re.MULTILINE)
+PORTS = re.compile(r"^( *(psync_\w+?)(?:_mutant)?(?: #\(.*\))? u_\w+ \(\s*\.clk, \.rst_n,)", re.MULTILINE)
+
+
+# Units with gates take scan_en, which is low in functional mode. Every instance
+# of such a unit must get it.
+def connect_scan_enable(name, text, gated):
+    instances = [match.group(1) for match in INSTANCE.finditer(text)]
+    connected = []
+
+    def connect(match):
+        if match.group(2) not in gated:
+            return match.group(1)
+        connected.append(match.group(2))
+        return match.group(1) + " .scan_en (1'b0),"
+
+    text = PORTS.sub(connect, text)
+    if sorted(connected) != sorted(unit for unit in instances if unit in gated):
+        raise SystemExit(f"{name}: scan_en not connected on every gated unit")
+    return text
+
+
+def gated_units(sources):
+    units = set()
+    for path in sources:
+        text = path.read_text()
+        if re.search(r"\binput\s+logic\s+scan_en\b", text):
+            units.update(re.findall(r"^module (\w+)", text, re.MULTILINE))
+    return units
+
+
+def write_job(name, folder, free_test_mode, depth, rtl_dir=None, extra_edits=()):
     folder.mkdir(parents=True, exist_ok=True)
     own = ["clock_toggle.v", "check.sv"]
     (folder / "clock_toggle.v").write_text(CLOCK_TOGGLE)
     reset = CHECK_RESET
     if free_test_mode:
         reset = reset.replace("  always_comb assume (!test_mode);\n", "")
-    (folder / "check.sv").write_text(CHECKS[name].replace("  `CHECK_RESET\n", reset))
-    if name in MUTANTS:
-        (folder / "mutant.sv").write_text(mutant_source(name))
-        own.append("mutant.sv")
-    sources = [ROOT / path for path in SOURCES[name] + ["rtl/psync_reset_sync.sv"]]
+    sources = [rtl_file(path, rtl_dir) for path in SOURCES[name] + ["rtl/psync_reset_sync.sv"]]
     for path in sources:
         if not path.is_file():
             raise SystemExit(f"{name}: {path} is missing")
+    check = CHECKS[name].replace("  `CHECK_RESET\n", reset)
+    gated = gated_units(sources)
+    if gated:
+        check = connect_scan_enable(name, check, gated)
+    (folder / "check.sv").write_text(check)
+    if name in MUTANTS:
+        (folder / "mutant.sv").write_text(mutant_source(name, rtl_dir, extra_edits))
+        own.append("mutant.sv")
+    if gated:
+        (folder / "clock_gate.sv").write_text(CLOCK_GATE)
+        own.append("clock_gate.sv")
     top = f"check_{name}"
     read = " ".join(own[1:] + [path.name for path in sources])
     (folder / f"{name}.sby").write_text(
@@ -350,8 +412,12 @@ def run_job(job, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/formal/mutants")
+    parser.add_argument("--rtl-dir", type=Path,
+                        help="folder of the level's RTL, such as build/psync_e0/src/rtl (default A0's rtl/)")
     parser.add_argument("--only", nargs="*", choices=sorted(CHECKS))
     parser.add_argument("--free-test-mode", action="store_true")
+    parser.add_argument("--mutant-edit", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="one more edit of the mutant, which a probe uses to make it differ")
     parser.add_argument("--depth", type=int, help="one depth for every check (default 16, 24 for the capture)")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -359,10 +425,16 @@ def main():
     if shutil.which("sby") is None:
         print("mutant proofs: FAIL, sby is not on PATH")
         return 1
+    rtl_dir = None
+    if args.rtl_dir is not None:
+        rtl_dir = (ROOT / args.rtl_dir).resolve()
+        if not rtl_dir.is_dir():
+            print(f"mutant proofs: FAIL, no folder {args.rtl_dir}")
+            return 1
     failed = 0
     for name in args.only or sorted(CHECKS):
         job = write_job(name, (ROOT / args.out / name).resolve(), args.free_test_mode,
-                        args.depth or DEPTH.get(name, 16))
+                        args.depth or DEPTH.get(name, 16), rtl_dir, args.mutant_edit)
         verdict, detail = run_job(job, args.timeout)
         failed += verdict != "PASS"
         print(f"{name:<20} {verdict}  {detail}")
