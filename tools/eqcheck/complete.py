@@ -11,12 +11,15 @@ EXPECTED = [
     r"inputs held at constants: scan_en=0",
     r"the golden powers up in whatever state serves",
     r"control_rule: off \(glitches on clocks and resets are not looked for\)",
-    r"boxes, compared at their pins alone: 16",
+    r"boxes, compared at their pins alone: (\d+)",
     r"cells of the candidate that only load a net let off: (\d+)",
 ]
 
 # cells with an input pin and no output
 SINK_CELLS = ("sg13g2_antennanp",)
+
+# the SRAM macros, which the proof leaves as boxes
+MACRO_CELLS = r"RM_IHPSG13_1P_\w+"
 
 
 def main():
@@ -64,14 +67,18 @@ def main():
     expect("instances dropped", counted.get("instances_dropped"), [0, 0])
     expect("inputs without a source let off", counted.get("no_source_let_off"), [False, False])
 
-    # Assumptions. Cells that only load a net must be the antenna diodes of the netlist.
+    # Assumptions. Cells that only load a net must be the antenna diodes of the netlist,
+    # and the boxes its SRAM macros.
     text = open(netlist).read()
     sinks = sum(len(re.findall(r"^\s*" + cell + r"\s", text, re.M)) for cell in SINK_CELLS)
+    macros = len(re.findall(r"^\s*" + MACRO_CELLS + r"\s", text, re.M))
     for assumption in report.get("assumes", []):
         for pattern in EXPECTED:
             match = re.fullmatch(pattern, assumption)
             if match:
-                if match.groups() and int(match.group(1)) != sinks:
+                if pattern.startswith("boxes") and (macros == 0 or int(match.group(1)) != macros):
+                    faults.append(f"{assumption}, but the netlist has {macros} SRAM macros")
+                elif match.groups() and not pattern.startswith("boxes") and int(match.group(1)) != sinks:
                     faults.append(f"{assumption}, but the netlist has {sinks} antenna cells")
                 break
         else:
