@@ -207,3 +207,15 @@ proc report_stage {stage} {
   report_clock_skew >> $build/reports/${stage}_clock.rpt
   report_macro_hold $build/reports/${stage}_macro_hold.rpt
 }
+
+# Holds back a share of Metal5 over every macro in global routing. Over the SRAMs the
+# grid's via stacks to their Metal4 supply pins take Metal5 at every pin's height, so a
+# signal can cross a macro only between those pins.
+proc hold_macro_metal5 {share} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]]] -layer Metal5 -adjustment $share
+  }
+}

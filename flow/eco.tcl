@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers
 dict for {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+if {[info exists macro_metal5_adjustment]} { hold_macro_metal5 $macro_metal5_adjustment }
 lassign [split $signal_layers -] bottom_layer top_layer
 
 extract_wires eco_start

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers
 dict for {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+if {[info exists macro_metal5_adjustment]} { hold_macro_metal5 $macro_metal5_adjustment }
 
 global_route -congestion_report_file $build/reports/grt_congestion.rpt
 estimate_parasitics -global_routing

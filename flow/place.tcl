@@ -59,12 +59,40 @@ proc group_by_place {iterms limit} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set sorted [lsort -integer -index $axis $points]
   set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
   set half [expr {(($groups + 1) / 2) * $limit}]
   if {$half >= [llength $sorted]} { set half [expr {[llength $sorted] / 2}] }
+  if {$axis == 0 && [info exists ::tree_macro_cuts] && $::tree_macro_cuts} {
+    set half [macro_cut $sorted $half]
+  }
+  set sorted [lmap point $sorted { lindex $point 2 }]
   concat [group_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
          [group_by_place [lrange $sorted $half end] $limit]
+}
+
+# Moves a split of points sorted by x to the edge of a macro column that lies between
+# them, the one nearest the balanced split, so that no group straddles a macro.
+proc macro_cut {sorted half} {
+  set best $half
+  set best_distance ""
+  foreach macro [[block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set left [[$macro getBBox] xMin]
+    set count 0
+    foreach point $sorted { if {[lindex $point 0] < $left} { incr count } }
+    if {$count == 0 || $count == [llength $sorted]} continue
+    set right [[$macro getBBox] xMax]
+    set inside 0
+    foreach point $sorted { if {[lindex $point 0] >= $left && [lindex $point 0] < $right} { incr inside } }
+    if {$inside} continue
+    set distance [expr {abs($count - $half)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $count
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Takes out the buffers and inverter pairs that placement strung behind the synchronized

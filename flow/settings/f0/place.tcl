@@ -7,3 +7,9 @@
 # capture registers also gain by it.
 set macro_pin_gap 1.0
 set channel_followers {u_rdmux?merge*}
+
+# The reset and scan enable trees group their loads on either side of a macro column,
+# never across one. With the registers spread along the 784 um pin edges, groups across
+# bank 4 put their buffers on both sides of it, and the reset's recovery path in shift
+# wound 45 buffers over the macro and back (+0.036 ns at sign-off).
+set tree_macro_cuts 1
