@@ -1,5 +1,9 @@
 # Revision F0 floorplan: what differs from C0 and D0
 
+# C0's outline by the slot, not sized for F0: its 2,007,065 um2 of macros and about
+# 1,047,000 um2 of placed cells fill 58% of that core.
+set target_utilization 58.0
+
 # seven 1024x64 banks of 784.48 x 336.46 um
 set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set bank_count 7
