@@ -27,9 +27,11 @@ f0-place: f0-synth c0-place
 f0-%: f0-synth c0-place
 	$(F0_MAKE) $*
 
-# F0's abstract against C0's: the outline and every pin, supplies too, equal
+# F0's abstract against C0's: the outline, every signal pin and the supply straps on the
+# TopMetal1 pitch (VSS and VDD alternate every 30 um from 24.8 um) equal. The band straps
+# over the VDD! pins of each level's own macros stand elsewhere in F0, and are listed.
 f0-pins: views-c0 views-f0 scripts/compare_pins.py
-	python3 scripts/compare_pins.py $(VIEWS)/c0/$(DESIGN).lef $(VIEWS)/f0/$(DESIGN).lef
+	python3 scripts/compare_pins.py $(VIEWS)/c0/$(DESIGN).lef $(VIEWS)/f0/$(DESIGN).lef --strap-pitch 30 24.8
 
 # The routed F0 netlist against F0's sources, every compare point proved.
 # EQ_F0_NETLIST and EQ_F0_JOB name another netlist, such as the placed one.

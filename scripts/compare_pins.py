@@ -57,6 +57,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="abstract to compare with")
     parser.add_argument("abstract", help="abstract to check")
+    parser.add_argument("--strap-pitch", nargs=2, type=float, metavar=("PITCH", "CENTRE"),
+                        help="compare supply shapes only where their centre lies on this strap pitch; "
+                             "the others, straps placed over each level's own macros, are listed")
     args = parser.parse_args()
     try:
         reference_size, reference = read_abstract(args.reference)
@@ -68,6 +71,23 @@ def main():
     problems = []
     if size != reference_size:
         problems.append(f"outline {size[0]} x {size[1]} against {reference_size[0]} x {reference_size[1]}")
+    own = {}
+    if args.strap_pitch:
+        pitch, centre = args.strap_pitch
+        for name in ("VDD", "VSS"):
+            for table, side in ((reference, "reference"), (pins, "abstract")):
+                if name not in table:
+                    continue
+                kept = []
+                for shape in table[name]["shapes"]:
+                    phase = ((float(shape[1]) + float(shape[3])) / 2 - centre) % pitch
+                    if min(phase, pitch - phase) < 0.01:
+                        kept.append(shape)
+                    else:
+                        own.setdefault(side, []).append((name, shape))
+                if not kept:
+                    problems.append(f"{name} has no strap on the pitch in the {side}")
+                table[name]["shapes"] = kept
     names = set(reference) | set(pins)
     for name in sorted(names):
         if name not in pins:
@@ -83,6 +103,9 @@ def main():
         print(f"compare_pins: FAIL, {len(problems)} differences, first: {'; '.join(problems[:5])}")
         return 1
     print(f"compare_pins: PASS, outline {size[0]} x {size[1]} um, {len(names)} pins and {shapes} shapes equal")
+    for side in ("reference", "abstract"):
+        if args.strap_pitch:
+            print(f"compare_pins: {len(own.get(side, []))} supply shapes of the {side} off the strap pitch, not compared")
     return 0
 
 
