@@ -749,3 +749,124 @@ E0's power on the workload run is 52.6 mW against C0's 88.2 mW (run 029).
 The flops draw 22.2 mW instead of 45.3 mW, the clock tree 10.7 mW instead of
 17.2 mW, and the SRAMs 7.9 mW instead of 10.8 mW, since their data inputs no
 longer move between writes. The gates themselves draw 0.27 mW.
+
+Revision F0
+-----------
+
+F0 is a derivative for a receiver chip whose memory plan takes the kit's
+1,024-word instance for the product store. Seven
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um) replace the
+fourteen 512x64 banks, so the block carries 9 macros instead of 16 and about
+254,000 um2 less macro area (2,007,065 against 2,260,869 um2). Everything else
+is E0's: the function with E0's clock gates, C0's outline, pin sides and 245
+pins, 120 MHz and E0's power goal of at most 70.5 mW on the workload run. F0
+must be cycle-exact with E0 at every port.
+
+Memory map
+~~~~~~~~~~
+
+Word w of the product store (0 to 7,167, four products a word as before) lies
+in bank w / 1,024 at address w mod 1,024. The bank select is
+``bus_addr[12:10]`` and the SRAM address ``bus_addr[9:0]``, so bank code 7
+never occurs. The capacity stays at 28,672 products, and the product of the
+DC carrier stays in word 3,584, which is now bank 3, address 512, bits
+[15:0]. The two 512x32 sign tables are unchanged. A single 1024x32 would put a
+table load and the search's reads of the other table on one port.
+
+=============================================  ================================  =====  ===============  =============
+instance                                       macro                             count  size (um)        use
+=============================================  ================================  =====  ===============  =============
+``gen_bank[0..6].u_bank.u_sram.u_macro``       RM_IHPSG13_1P_1024x64_c2_bm_bist  7      784.48 x 336.46  product store
+``u_pattern.gen_table[0..1].u_table.u_macro``  RM_IHPSG13_1P_512x32_c2_bm_bist   2      416.64 x 191.34  sign tables
+=============================================  ================================  =====  ===============  =============
+
+F0's RTL is E0's with F0's patch (``f0/rtl.patch``): the wrapper
+``psync_sram_1024x64``, a 3-bit bank parameter with the select on
+``bus_addr[12:10]`` and a 10-bit address register in ``psync_bank``, seven
+bank instances, and a read mux of four channels. Banks 0 and 1, 2 and 3, 4
+and 5 share a channel each, and bank 6 has a channel of its own whose merge
+register takes only its capture register. The stages keep their cycles
+(capture at R+1, channel merge at R+2, root at R+3), so every result leaves
+in the same cycle as in E0.
+
+B0's bank checker in the testbench computes the word as 512 x bank +
+``addr[8:0]``. F0 has a testbench patch of its own (``f0/tb.patch``, applied
+after B0's) that changes only that checker, to 1,024 x bank + ``addr[9:0]``
+over seven banks. With B0's checker F0's ``b0`` run fails on 984 bank-word
+mismatches and never sees the DC product cleared (``make f0-tb-probe``).
+E0's gate properties take the number of banks from the design.
+
+Floorplan
+~~~~~~~~~
+
+F0 keeps C0's outline in sites and rows, its street and lane band, and the
+pair columns. A 1024x64 column is 2 x 336.46 + 69.78 = 742.92 um wide. Banks
+0 to 3 stand in two columns west of the spine, banks 4 and 5 in one column
+east of it, and bank 6 alone in a column with its own channel, followed by
+the sign tables. The macro length of 784.48 um sets the field's height exactly
+as in C0, so the die cannot shrink at a ratio of 3.8 or more.
+
+Every column is placed by the west edge of its channel, and each channel
+starts at one of C0's channel positions modulo the 60 um TopMetal1 strap
+pitch. The straps' via stacks then stand where they stood in front of C0's
+pins, which routed. In C0's first layout a column moved 1.44 um against that
+pitch put a via stack in front of an ``A_DLY`` pin and detailed routing
+stopped. The floorplan script stops on a channel at any other offset.
+
+================  ===================  =====================================
+column            channel west edge    offset in the strap pitch (as in C0)
+================  ===================  =====================================
+banks 0 and 1     400.62 um            40.62 um (C0's pair 6)
+banks 2 and 3     1,173.42 um          33.42 um (C0's tables)
+banks 4 and 5     2,821.74 um          1.74 um (C0's pair 2)
+bank 6            3,587.82 um          47.82 um (C0's pair 5)
+sign tables       3,873.42 um          33.42 um (C0's tables)
+================  ===================  =====================================
+
+The field is about 593 um narrower than C0's, and the regions beside it are
+sized by what they hold. The spine is 905.62 um wide and holds the front end,
+the differential stage, the store and now the phase estimator, about 187,000
+um2 of placed cells at 24.8%. The east region is 358.74 um wide and holds the
+register file and the loop filter at 18.1%. The phase estimator sits in the
+spine right above the strip maximum that feeds it. In the east region, where
+a first trial put it, it drew peak search logic into bank 6's channel and
+congested Metal5 over banks 4 to 6.
+
+Over a macro only Metal5 can carry a signal, and it runs east to west, so a
+net cannot change its height while it crosses 336 um of macro. F0 therefore
+places every register at an SRAM pin (capture, data-in, address and control)
+right in front of its pin before legalization, and each merge register
+between the capture registers that feed it. The bank bus and the read words
+then cross the macros bit by bit at their own pin heights. Without this the
+placer gathered the bus and the capture-to-merge wires near the bottom of the
+field, and detailed routing left 48 to 63 shorts on Metal5 over banks 4 to 6.
+
+Two more rules keep signals off the macros where they need not cross. The
+grid's via stacks to the SRAMs' Metal4 supply pins take Metal5 at every pin's
+height, 56% of a macro's height on F0's floorplan and on C0's, so global
+routing holds back 60% of Metal5 over every macro and sends the rest of the
+traffic through the street and the band. The reset and scan enable trees group
+their loads on one side of a macro column and never across one. With the
+registers spread along the pin edges, groups across bank 4 had put their
+buffers on both sides of it, and the reset's recovery path in shift wound 45
+buffers over the macro and back.
+
+The grid is A0's. The 1024x64's 68 VDD! shapes lie within 38.8 um of its pin
+edge as the 512x64's do, so every macro gets two band straps over that band,
+placed by query, and the floorplan counts the cuts on every supply pin shape
+of every macro. The first floorplan had no bare shape, and the fewest cuts on
+one VDD! shape were 66.
+
+Read path
+~~~~~~~~~
+
+The 1024x64's clock to DOUT is about 0.85 ns longer than the 512x64's at the
+slow corner (7.16 to 7.58 ns over the Liberty's tables). At 120 MHz with
+250 ps of uncertainty and the scan flop's 0.33 ns setup, the capture path has
+about 0.1 ns with ideal clocks, and the rest comes from the tree, which clocks
+every SRAM ahead of the flops (0.63 ns before the earliest flop at the slow
+corner and 0.27 ns at the fast one). Each capture register stands within 13 um
+of its DOUT pin. The capture paths' worst slack is +0.010 ns at placement,
++0.726 ns after the tree and +0.721 ns on the routed layout with the sign-off's
+extraction (bank 6 each time, ``make f0-capture``), against E0's +0.934 ns
+at placement and +1.666 ns after the tree.

@@ -6,7 +6,12 @@ source $flow_dir/common.tcl
 read_db $::env(CAPTURE_DB)
 set clock_tree_built [expr {[file rootname [file tail $::env(CAPTURE_DB)]] ni {floorplan place}}]
 load_timing
-estimate_parasitics -placement
+# a routed layout reads the sign-off's extraction (CAPTURE_SPEF), an earlier one estimates
+if {[info exists ::env(CAPTURE_SPEF)] && $::env(CAPTURE_SPEF) ne ""} {
+  read_spef -corner slow $::env(CAPTURE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set worst ""
 foreach bank [lsort -dictionary [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^gen_bank\\?\[[0-9]+\\?\]\.u_bank\.u_sram\.u_macro$}]] {
