@@ -86,3 +86,22 @@ psync_e0,setup_slack_ns,0.157234
 psync_e0,synth_cells,53704
 psync_e0,timed_endpoints,65314
 psync_e0,wire_length_um,5.34294e+06
+psync_f0,bench_search_cycles,54341
+psync_f0,bench_search_passes,8
+psync_f0,c0_aspect_ratio,3.814
+psync_f0,c0_die_area_um2,5.30486e+06
+psync_f0,cell_area_um2,1.04745e+06
+psync_f0,core_area_um2,5.2596e+06
+psync_f0,die_area_um2,5.30486e+06
+psync_f0,e0_power_mw,52.1379
+psync_f0,excepted_endpoints,15604
+psync_f0,exceptions,9
+psync_f0,hold_slack_ns,0.046454
+psync_f0,max_delays_ns,8.333
+psync_f0,period_ns,8.333
+psync_f0,power_mw,52.1379
+psync_f0,search_cycles_six_passes,40755.8
+psync_f0,setup_slack_ns,0.512374
+psync_f0,synth_cells,51718
+psync_f0,timed_endpoints,56018
+psync_f0,wire_length_um,5.56232e+06
