@@ -575,3 +575,99 @@ search and turn reads into writes). The configuration write enables come late
 from ``cfg_in_*`` and cannot be registered ahead, so they are left to
 synthesis clock gating. A mutant that holds a gate open changes only power, so
 the mutant check runs on E0's RTL as soon as the patch exists.
+
+Reading of release 1.3
+----------------------
+
+A reading of release 1.3 (the records 027 to 030, E0's patch, its gate
+properties and its list of retimed registers, its layout picture and worst
+paths, and the README's open items) gave the rows K1 to K3. E0's list of
+retimed registers stands as written, since the complete proof of E0's final
+netlist covers every bit in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - high
+     - Release 1.3's one-command clean run stopped when the disk filled with
+       old build folders, so no single run built and signed off all five
+       revisions.
+     - Old build folders that no run uses are removed and the free space is
+       checked before any long run. The release run covers all six levels
+       from a clean clone in one command, and its record gives its wall time
+       and disk use.
+     - run 032 (the release run of release 1.4)
+   * - K2
+     - medium
+     - E0's mutant survivors got no new test, and the proof of the pass
+       counter without reset had been run on A0's RTL only.
+     - The four survivor proofs run on E0's and F0's RTL, with the scan
+       enable low and the clock gates modelled. Every other survivor gets a
+       property in E0's assertion file or a bench run that catches it, each
+       seen failing on the mutant, or is listed with its reason.
+     - ``make e0-mutant-proofs``, ``make f0-mutant-proofs``,
+       ``make mutant-proofs-gate-probe``, ``make e0-survivor-probes``,
+       ``make f0-survivor-probes`` (run 031)
+   * - K3
+     - medium
+     - CI took 17 to 24 minutes in release 1.3's two runs, against the 20
+       aimed at, before F0's steps.
+     - Independent steps run side by side within the machine's cores, each
+       tool at a fixed thread count.
+     - CI's wall time on a clean clone with F0's steps (run 032)
+
+Review of revision F0
+---------------------
+
+The plan for F0 was reviewed once, by reading, against the kit's 1024x64 and
+512x64 views (LEF pins and supply shapes, Liberty timing and power), the
+bank, read mux and store RTL, B0's testbench patch, E0's bound properties and
+the layout records of A0 and C0. It gave the rows F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - B0's bank checker, bound into every bank, computes the word as 512 x
+       bank + ``addr[8:0]``. On F0 a write of word 512 is checked against
+       word 0, the DC word (bank 3, address 512) is taken as word 1,536 and
+       never seen, and E0's gate summary expects 14 write-data gates where
+       F0 has 7.
+     - F0's own testbench patch changes only the bank checker, to 1,024 x
+       bank + ``addr[9:0]`` over seven banks, applied after B0's on a copy.
+       E0's gate properties take the bank count from the design, and E0's
+       own runs give the same counts as before.
+     - the held bench with F0's checker patch on F0's RTL and netlists;
+       ``make f0-tb-probe`` (the old decode fails with 984 bank-word
+       mismatches and no DC word)
+   * - F2
+     - medium
+     - The 1024x64's 68 VDD! shapes lie within 38.8 um of the pin edge, as
+       the 512x64's do. A regular strap pitch alone leaves them without a via.
+     - A0's two band straps per macro over the VDD! band, placed by query,
+       with the cuts counted on every supply pin shape of every macro.
+     - the floorplan's via count (no bare shape, at least 66 cuts on a VDD!
+       shape); IR drop per rail at sign-off
+   * - F3
+     - medium
+     - Every pin edge moves against the 60 um TopMetal1 strap pitch. In
+       C0's first layout a 1.44 um move put a strap's via stack in front of
+       an ``A_DLY`` pin and detailed routing stopped.
+     - Every channel starts at one of C0's channel offsets modulo 60 um, and
+       the floorplan stops on any other offset.
+     - ``make f0-offset-probe`` (the floorplan stops on bank 6's channel
+       moved 1.44 um); detailed routing with no pin-access fault
