@@ -451,3 +451,45 @@ checked as A0's are. The mean clock-to-output of its functional models was
 0.2 ns later than C0's. E0's clock tree is 13 levels deep against C0's 10,
 and its mean latency at the slow corner is 2.08 ns against 1.78 ns (their
 release sign-offs).
+
+Revision F0
+-----------
+
+F0 is E0 with the product store in seven 1024x64 SRAMs (PSYNC specification,
+Revision F0), for a chip whose memory plan takes the kit's 1,024-word
+instance. Its function, ports, outline, pin sides, signal pins, constraints
+and clocks are E0's and C0's, and it is cycle-exact with E0 at every port, so
+it drops into C0's slot. What the chip sees differently is the memories, the
+supply straps over them and the timing and power figures below.
+
+===================  ==================================  ==================================
+item                 E0                                  F0
+===================  ==================================  ==================================
+product store        14 RM_IHPSG13_1P_512x64_c2_bm_bist  7 RM_IHPSG13_1P_1024x64_c2_bm_bist
+sign tables          2 RM_IHPSG13_1P_512x32_c2_bm_bist   2 RM_IHPSG13_1P_512x32_c2_bm_bist
+macro area           2,260,869 um2                       2,007,065 um2
+power, workload run  52.6 mW                             52.1 mW
+SRAM power           7.9 mW                              9.8 mW
+clock tree power     10.7 mW                             9.8 mW
+setup, func, slow    +0.157 ns                           +0.512 ns
+hold, fast           +0.089 ns                           +0.046 ns
+===================  ==================================  ==================================
+
+E0's figures are those of its recorded run (run 029) and F0's those of its
+recorded run (run 031), both read by ``scripts/power_report.py`` from the
+sign-off's per-instance power. The SRAMs draw 1.9 mW more, since a read of the
+1024x64 takes 91.8 against 68.9 in the Liberty's internal power at typical,
+and the read mux and the clock tree draw about 0.9 mW less each, with half the
+banks behind them.
+
+``make f0-pins`` compares F0's abstract with C0's. The outline, all 243 signal
+pins and every supply strap on the 60 um TopMetal1 pitch are equal (245 pins).
+The band straps that cover the SRAMs' VDD! pins stand over each revision's
+own macros, so C0 has 34 such VDD shapes and F0 has 14 at other places. A
+chip grid that joins the block on its TopMetal1 straps meets every regular
+strap where it met C0's.
+
+F0's views are written by ``make views-f0`` into ``build/views/f0`` and
+checked as the others are. The mean clock-to-output of its functional models
+was 2.508 ns (slow), 1.547 ns (typ) and 1.009 ns (fast) over 222 arcs, and
+2.582 ns, 1.595 ns and 1.042 ns over 254 arcs in its shift models.
