@@ -158,5 +158,41 @@ database have their test enable on ``scan_en``, and the region fill at
 placement is at most 48.2% in the lanes, 24.8% in the spine and 18.1% in the
 east region.
 
+Survivors of E0 and F0
+----------------------
+
+The sign-off's mutant check caught 26 of 30 and 17 of 20 control mutants on
+E0's RTL, and 27 of 30 (one proved equivalent) and 17 of 20 on F0's. The four
+survivor proofs of ``tests/formal/mutant_proofs.py`` now take a level's RTL
+(``--rtl-dir``), hold ``scan_en`` low on every gated unit and model the clock
+gate cell. All four pass by induction on E0's and on F0's RTL
+(``make e0-mutant-proofs``, ``make f0-mutant-proofs``), with every edit of
+A0's mutants matching once. With ``test_mode`` left free, two of them fail on
+E0 as on A0, and ``make mutant-proofs-gate-probe`` shuts the mutant's write
+gate for odd words and sees the pass counter's proof fail at step 7, so the
+registers behind gates are compared.
+
+============  ==================================================  ==========================================  ================================
+E0 / F0       survivor                                            covered by                                  seen failing on the mutant
+============  ==================================================  ==========================================  ================================
+6 / 6         bit 16 of the timing integrator's limit inverted    the long loop-limit run                     25 errors, E0 and F0
+31 / 31       TABLE0 write strobe's value term stuck at 1         property ``register_write``                 71,905 messages, E0 and F0
+33 / --       lane 12 ``abs_q[9]`` stuck at 0                     property ``magnitude_sum``                  67 messages
+94 / 94       ``passes_left`` without reset                       proof ``store_passes_left``                 proof passes
+98 / 97       ``state == CAPTURE`` stuck at 1 in ``capture_end``  proof ``fft_rx_capture_end``                proof passes
+105 / 103     request synchronizer output without reset          proof ``sync2_q``                           proof passes
+28 / 28       lane 20 ``acc_i[21]`` stuck at 0                    listed, not covered                         bench passes on it
+============  ==================================================  ==========================================  ================================
+
+The two properties stand in E0's assertion file, which F0's bench binds too,
+and the probes write each survivor into a copy of the level's RTL and run the
+level's bench with its bound checks (``make e0-survivor-probes``, 4 of 4, and
+``make f0-survivor-probes``, 3 of 3). Survivor 28 is listed. A lane sum is
+bounded by 9,216 pairs x 127 = 1,170,432, below 2^21, so a sum that is not
+negative never sets bit 21 (PSYNC specification, Correlation). This rests on
+that bound, not on a proof; the largest lane sum seen in E0's bench was
+811,187. Survivor 6 is caught only by the long run in ``make signoff``, not by
+CI's 12 runs, and the properties are checked in simulation only.
+
 What was not run here: F0's whole sign-off and the kit's extra DRC rules
 (run 032).
