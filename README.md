@@ -9,7 +9,7 @@ timing loop once per frame through a 55.296 MHz front-end clock domain. It is
 one flat block on IHP SG13G2 at 120 MHz with 16 SRAM macros, laid out as a
 4:1 strip of 5,099.52 x 1,281.42 um.
 
-Five revisions ship. A0 is the block as first laid out. B0 is a metal-only
+Six revisions ship. A0 is the block as first laid out. B0 is a metal-only
 respin of A0's routed database with two changes: the product formed on the DC
 carrier is stored as zero, and the loop filter holds its state in a frame
 without lock. B0 takes 30 spare cells of A0 and changes only metal and via
@@ -18,67 +18,75 @@ with the same neighbours: B0's RTL laid out again in an outline 19% smaller,
 4,498.08 x 1,179.36 um. D0 is C0's speed grade: the same RTL, outline and
 pins, with the core clock at 130 MHz. E0 is C0's low-power stepping: the same
 function, outline and pins at 120 MHz, with the clock of every idle register
-group stopped, at 52.6 mW on the workload run against C0's 88.2 mW.
+group stopped, at 52.6 mW on the workload run against C0's 88.2 mW. F0 is E0
+with the product store in seven 1024x64 SRAMs instead of fourteen 512x64,
+for a chip whose memory plan takes the 1,024-word instance: 9 macros instead
+of 16, E0's function cycle for cycle at the ports, C0's outline and pins.
 
 ![Routed A0 layout](runs/017-final.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan and
-clocking, C0's outline, D0's speed grade, E0's clock gates), `doc/interface.rst` (ports,
+clocking, C0's outline, D0's speed grade, E0's clock gates, F0's memory map
+and floorplan), `doc/interface.rst` (ports,
 registers, packets, ordering rules and resets), `doc/design_review.rst`
 (review findings and what covers them) and `doc/integration.rst` (what chip
 integration needs, for each revision). `doc/release.rst` lists what release
-1.3 contains and how it was checked. The C0, D0 and E0 layouts are pictured in
-`runs/020-c0-final.png`, `runs/024-d0-final.png` and `runs/029-e0-final.png`.
+1.4 contains and how it was checked. The C0, D0, E0 and F0 layouts are
+pictured in `runs/020-c0-final.png`, `runs/024-d0-final.png`,
+`runs/029-e0-final.png` and `runs/031-f0-final.png`.
 
 ## Status
 
-A0, B0, C0 and D0 are **signed off** as in release 1.2, and E0 is **signed
-off** by its own release run. This commit is **release 1.3**, with one gap:
-its one-command clean run stopped before the end. Run 030 cloned commit
-fc39b64 and ran `make signoff SIGNOFF_FLAGS=--release`. It rebuilt all five
-layouts, A0 to D0 identical to release 1.2's (equal DEF files and GDS
-digests) and E0 identical to run 029's. A0's whole release sign-off gave
-SIGNOFF PASS and 39 own checks passed, and then the machine's disk filled and
-B0's sign-off failed writing its report. E0's whole sign-off with the release
-bars then gave SIGNOFF PASS (30 checks) on the same layout, and every one of
-its 16 own checks passed, as did D0's pin comparison (run 030). A0 to D0 rest on their release sign-offs of run 026,
-since their layouts, constraints and sign-off configurations are unchanged.
-A0's RTL is frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
-`eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, and every final
-netlist is proved equal to its RTL.
+A0 to E0 are **signed off**, each by a whole release sign-off in run 032,
+and this commit is **release 1.4**, with one gap: F0's whole release sign-off
+in that run had not finished when this commit was made. Run 032 cloned commit
+b6ce1d3 into an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`.
+In 3 h 24 min it built A0 to F0 from the RTL, A0 to E0 identical to release
+1.3's layouts (equal DEF files and GDS digests) and F0 identical to run 031's,
+gave SIGNOFF PASS for A0, B0, C0, D0 and E0 with the release bars, and
+passed all 68 of its own checks, F0's among them. Its build folder came to
+24 GB by then. F0's sign-off started last and was still running. Every check
+of F0's whole sign-off has passed on this layout in `--only` runs (runs 031
+and 032), but F0 is signed off only when one whole run passes. A0's RTL is
+frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
+`eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well and F0's that with
+`f0/rtl.patch` too, and every final netlist is proved equal to its RTL.
 
-Release 1.3 adds E0 and runs the kit's extra DRC rules once on D0's and E0's
-layouts (run 028).
+Release 1.4 adds F0, covers the mutant survivors of E0 and F0 by proofs,
+properties and bench probes, runs CI's steps side by side (671 s on a clean
+clone), and runs the kit's extra DRC rules once on F0's layout (run 032).
 
-| target | specification | A0 | B0 | C0 | D0 | E0 |
-|---|---|---|---|---|---|---|
-| core clock, setup | A0, B0, C0, E0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.134 ns (func), +1.525 ns (shift) | +0.134 ns (func), +1.524 ns (shift) | +0.308 ns (func), +0.952 ns (shift) | +0.081 ns (func), +2.383 ns (shift) | +0.157 ns (func), +2.168 ns (shift) |
-| hold | met at slow and fast | +0.253 ns (slow), +0.087 ns (fast) | +0.253 ns (slow), +0.087 ns (fast) | +0.221 ns (slow), +0.075 ns (fast) | +0.222 ns (slow), +0.065 ns (fast) | +0.232 ns (slow), +0.089 ns (fast) |
-| scan enable in shift | timed at 25 MHz with a 10 ns budget | 8,986 enable pins and 16 chain outputs timed; worst hold +0.664 ns (fast) | same, +0.665 ns | 8,976 enable pins; +0.182 ns | 8,976 enable pins; +0.135 ns | 9,070 enable pins (116 of them clock gates); +0.150 ns |
-| clocks | built trees | latency 2.04 ns, skew 0.246 ns, port skew 0.062 ns, clock slew 68 ps | latency 2.04 ns, skew 0.246 ns, port skew 0.059 ns, clock slew 68 ps; same tree as A0 | latency 1.78 ns, skew 0.237 ns, port skew 0.102 ns, clock slew 56 ps | latency 1.93 ns, skew 0.289 ns, port skew 0.159 ns, clock slew 68 ps | latency 2.08 ns, skew 0.271 ns, port skew 0.163 ns, clock slew 58 ps |
-| SRAM clocks | clocked early only | every SRAM 0.38 ns (slow) and 0.17 ns (fast) before the earliest flop | same tree | every SRAM 0.26 ns (slow) and 0.11 ns (fast) before the earliest flop | every SRAM 0.27 ns (slow) and 0.08 ns (fast) before the earliest flop | every SRAM 0.57 ns (slow) and 0.23 ns (fast) before the earliest flop |
-| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,112 placed | no cell added, removed, resized or moved | 53,642 synthesized cells; 70,416 placed | 53,716 synthesized cells (51,350 logic); 71,014 placed | 53,704 synthesized cells (51,258 logic); 71,263 placed |
-| search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | same | same | same (418 us at 130 MHz) | same |
-| outline, utilization | A0: 52% at RTL freeze, frozen. C0, D0, E0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7% | same outline | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8% | C0's outline and pins (245 pins equal), 64.7% | C0's outline and pins (245 pins equal), 64.9% |
-| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.49% of the cell area, farthest cell 68.9 um, full clusters 0.32% of the lane band's rows (spine 0.13%, east 0.05%) | 30 spares used (`eco/spares_used.rst`) | 2.01%, farthest cell 70.2 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 1.99%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest |
-| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.6% |
-| static IR drop | 3% per rail | 0.090% (VDD), 0.084% (VSS) | 0.090% (VDD) | 0.087% (worst rail) | 0.115% (worst rail) | 0.112% (worst rail) |
-| power | E0: at most 70.5 mW | 87.5 mW on the workload run | 87.5 mW on the workload run | 88.2 mW on the workload run | 94.1 mW on the workload run | 52.6 mW on the workload run (goal at most 70.5 mW) |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (84 nets rerouted) | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean; kit's extra rules: 0 markers (run 028) |
-| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins); with the new gates open, E0's RTL equals the patched RTL (13,331 points) |
-| layer XOR against A0 | empty on every non-metal layer | | empty on all 11 non-metal layers, Cont included; only Metal2 to Metal5 and Via1 to Via4 differ | | |  |
-| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures | B0's bench on E0's RTL: lines 99.7%, branches 98.3%; mutants 86.7% all, 85.0% control; a bound property for each of the 63 new gates |
+| target | specification | A0 | B0 | C0 | D0 | E0 | F0 |
+|---|---|---|---|---|---|---|---|
+| core clock, setup | A0, B0, C0, E0, F0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.134 ns (func), +1.525 ns (shift) | +0.134 ns (func), +1.524 ns (shift) | +0.308 ns (func), +0.952 ns (shift) | +0.081 ns (func), +2.383 ns (shift) | +0.157 ns (func), +2.168 ns (shift) | +0.512 ns (func), +0.806 ns (shift) |
+| hold | met at slow and fast | +0.253 ns (slow), +0.087 ns (fast) | +0.253 ns (slow), +0.087 ns (fast) | +0.221 ns (slow), +0.075 ns (fast) | +0.222 ns (slow), +0.065 ns (fast) | +0.232 ns (slow), +0.089 ns (fast) | +0.165 ns (slow), +0.046 ns (fast) |
+| scan enable in shift | timed at 25 MHz with a 10 ns budget | 8,986 enable pins and 16 chain outputs timed; worst hold +0.664 ns (fast) | same, +0.665 ns | 8,976 enable pins; +0.182 ns | 8,976 enable pins; +0.135 ns | 9,070 enable pins (116 of them clock gates); +0.150 ns | 7,884 enable pins (102 of them clock gates); +0.246 ns |
+| clocks | built trees | latency 2.04 ns, skew 0.246 ns, port skew 0.062 ns, clock slew 68 ps | latency 2.04 ns, skew 0.246 ns, port skew 0.059 ns, clock slew 68 ps; same tree as A0 | latency 1.78 ns, skew 0.237 ns, port skew 0.102 ns, clock slew 56 ps | latency 1.93 ns, skew 0.289 ns, port skew 0.159 ns, clock slew 68 ps | latency 2.08 ns, skew 0.271 ns, port skew 0.163 ns, clock slew 58 ps | latency 2.23 ns, skew 0.271 ns, port skew 0.147 ns, clock slew 55 ps |
+| SRAM clocks | clocked early only | every SRAM 0.38 ns (slow) and 0.17 ns (fast) before the earliest flop | same tree | every SRAM 0.26 ns (slow) and 0.11 ns (fast) before the earliest flop | every SRAM 0.27 ns (slow) and 0.08 ns (fast) before the earliest flop | every SRAM 0.57 ns (slow) and 0.23 ns (fast) before the earliest flop | every SRAM 0.63 ns (slow) and 0.27 ns (fast) before the earliest flop |
+| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,112 placed | no cell added, removed, resized or moved | 53,642 synthesized cells; 70,416 placed | 53,716 synthesized cells (51,350 logic); 71,014 placed | 53,704 synthesized cells (51,258 logic); 71,263 placed | 51,718 synthesized cells (9 SRAMs); 66,512 placed |
+| search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | same | same | same (418 us at 130 MHz) | same | same |
+| outline, utilization | A0: 52% at RTL freeze, frozen. C0 to F0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7% | same outline | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8% | C0's outline and pins (245 pins equal), 64.7% | C0's outline and pins (245 pins equal), 64.9% | C0's outline; C0's 243 signal pins and supply straps on the pitch equal, band straps over its own macros; 58.1% |
+| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.49% of the cell area, farthest cell 68.9 um, full clusters 0.32% of the lane band's rows (spine 0.13%, east 0.05%) | 30 spares used (`eco/spares_used.rst`) | 2.01%, farthest cell 70.2 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 1.99%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 2.17%, farthest cell 70.9 um, full clusters 0.38% of the lane band's rows, densest |
+| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.6% | fullest lane region 48.2%, spine 24.8%, east 18.1% |
+| static IR drop | 3% per rail | 0.090% (VDD), 0.084% (VSS) | 0.090% (VDD) | 0.087% (worst rail) | 0.115% (worst rail) | 0.112% (worst rail) | 0.069% (worst rail) |
+| power | E0, F0: at most 70.5 mW | 87.5 mW on the workload run | 87.5 mW on the workload run | 88.2 mW on the workload run | 94.1 mW on the workload run | 52.6 mW on the workload run (goal at most 70.5 mW) | 52.1 mW on the workload run (goal at most 70.5 mW) |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (84 nets rerouted) | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean; kit's extra rules: 0 markers (run 028) | 0 markers, LVS clean (sign-off `--only` runs, run 032); kit's extra rules: 7 of 8 decks without a marker outside the SRAMs, the eighth still running (run 032) |
+| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins); with the new gates open, E0's RTL equals the patched RTL (13,331 points) | complete against F0's RTL, 2,638 of 2,638 points (213 of them clock-gate pins); port activity equal to E0's in all 12 bench runs |
+| layer XOR against A0 | empty on every non-metal layer | | empty on all 11 non-metal layers, Cont included; only Metal2 to Metal5 and Via1 to Via4 differ | | |  |   |
+| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures | B0's bench on E0's RTL: lines 99.7%, branches 98.3%; mutants 86.7% all, 85.0% control; a bound property for each of the 63 new gates | B0's bench with F0's bank checker on F0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control |
 
 The figures of A0 to D0 are those of run 026 (`runs/026-release.rst`,
-release 1.2), whose layouts run 030 rebuilt unchanged, and the scan-enable
-figures of A0 to D0 come from run 025 and D0's release sign-off. E0's are
-those of its release sign-off in run 030 (`runs/030-release.rst`) on the
-layout of run 029, made at commit f3b7a3d, whose tree differs from this
-commit's only in documents and run records. E0's scan-enable figure counts
-the endpoints that `scan_en` reaches in the shift timing at the fast corner.
-`runs/signoff.csv` holds A0's and B0's figures from run 017, C0's from run
-021, D0's from run 024, with the timing figures recorded again under the
-corrected shift mode, and E0's from its recorded run (run 029). The spare and
+release 1.2) and E0's those of run 030 (`runs/030-release.rst`, release 1.3).
+Run 032 rebuilt all five layouts unchanged and signed them off again with the
+release bars; its record compares the figures. The scan-enable figures of A0
+to D0 come from run 025 and D0's release sign-off. F0's figures are those of
+the sign-off's `--only` runs on the layout of run 031 (trial 6), which run 032
+rebuilt unchanged from commit b6ce1d3, whose tree differs from this commit's
+only in documents and run records. The scan-enable figures of E0 and F0 count the endpoints that
+`scan_en` reaches in the shift timing at the fast corner. `runs/signoff.csv`
+holds A0's and B0's figures from run 017, C0's from run 021, D0's from run
+024, with the timing figures recorded again under the corrected shift mode,
+E0's from run 029 and F0's from run 031, each a recorded run. The spare and
 region figures come from the floorplan and region-fill steps, the SRAM clock
 figures from the clock steps, and the layer XOR from B0's step of run 026.
 
@@ -86,11 +94,11 @@ figures from the clock steps, and the layer XOR from B0's step of run 026.
 
 `make signoff` puts each revision's GDS and final netlist in
 `build/psync/` (A0), `build/psync_b0/` (B0), `build/psync_c0/` (C0),
-`build/psync_d0/` (D0) and `build/psync_e0/` (E0), as `final.gds` and
-`final.v`. The complete equivalence results lie beside each layout
-(`tools/README.rst` names the targets), and the sign-off reports in
-`build/signoff/psync/`, `psync_b0/`, `psync_c0/`, `psync_d0/` and
-`psync_e0/`. `make views` builds the hand-off views of all five (GDS, LEF,
+`build/psync_d0/` (D0), `build/psync_e0/` (E0) and `build/psync_f0/` (F0),
+as `final.gds` and `final.v`. The complete equivalence results lie beside
+each layout (`tools/README.rst` names the targets), and the sign-off reports
+in `build/signoff/psync/`, `psync_b0/`, `psync_c0/`, `psync_d0/`, `psync_e0/`
+and `psync_f0/`. `make views` builds the hand-off views of all six (GDS, LEF,
 Liberty of the functional and shift modes at three corners, netlist, SPEF,
 SDC of each mode), which the integration notes describe.
 
@@ -102,47 +110,55 @@ SDC of each mode), which the integration notes describe.
   changes that the plan held ready for the phase estimator, the loop filter
   and `cfg_in_ready` were written and passed the bench, but are not in D0,
   since D0's layouts closed those paths without them (run 024).
-- E0's gate properties (`e0/psync_bind_e0.sv`) are checked in simulation
-  only, on the RTL, in the bench's traffic and with `scan_en` low. Each was
-  seen failing on one enable that closes a cycle early, in one run. The
-  open-enable proof models the asynchronous resets as synchronous and cannot
-  tell which gate a register sits behind, which the properties cover.
-- E0's rtl check in the sign-off left the register arrays of `u_diff` and
-  `u_cfg` behind clock gates unpaired by name (950 bits on each side) and
-  failed. They are listed under `[[retimed]]` in `signoff/psync_e0.toml` with
-  their reason, and the check then rests 245 of 28,297 compare points on its
+- E0's gate properties (`e0/psync_bind_e0.sv`), which F0's bench binds too,
+  are checked in simulation only, on the RTL, in the bench's traffic and with
+  `scan_en` low. Each was seen failing on one enable that closes a cycle
+  early, in one run. The open-enable proof models the asynchronous resets as
+  synchronous and cannot tell which gate a register sits behind, which the
+  properties cover.
+- E0's and F0's rtl checks in the sign-off left the register arrays of
+  `u_diff` and `u_cfg` behind clock gates unpaired by name (950 bits on each
+  side in E0) and failed. They are listed under `[[retimed]]` in
+  `signoff/psync_e0.toml` and `signoff/psync_f0.toml` with their reason, and the check then rests 245 of 28,297 compare points on its
   random cycles, 93 of which never changed in them (`u_cfg.cfg_out_data`
-  among them). The project's complete proof of E0's final netlist covers
-  every one of those bits.
+  among them); F0's, with the same list, rests 140 of 25,669 points on them.
+  The project's complete proofs of E0's and F0's final netlists cover every
+  one of those bits.
 - The spare share of A0 and B0 (2.49%) is over the 2% aimed at, because every
   channel and the north street carry their own small clusters. C0 and D0 are
-  at 2.01%, E0 at 1.99%.
+  at 2.01%, E0 at 1.99% and F0 at 2.17%.
 - Mutants survive the sign-off's mutant runs: three in A0 to D0 (27 of 30
-  all, 17 of 20 control) and, on E0's RTL, whose draw differs, four of all
-  and three of control (26 of 30, 17 of 20): a constant bit of the loop's
-  saturation, two stuck magnitude bits in lanes 12 and 20, a table-write
-  decode, and three control mutants (a pass counter and a synchronizer with
-  no reset, the capture-end state stuck). None of them only holds a clock
-  gate open. In A0 to D0, four survivors are settled only by the formal
-  proofs of `tests/formal/mutant_proofs.py`, with `test_mode` held low, and
-  the integrator limit (survivor 6, also among E0's) by the long loop run
-  that `make signoff` makes. One of those proofs is of the pass counter
-  without reset, which survives in E0 too, but it reads A0's RTL and was not
-  run on E0's. E0's other survivors have no proof. The testbench is held as released, so no new run can be added.
+  all, 17 of 20 control), four and three on E0's RTL (26 of 30, 17 of 20)
+  and three and three on F0's (27 of 30, 17 of 20). The held testbench can
+  gain no run, so each is covered otherwise (run 031). The four formal
+  survivor proofs of `tests/formal/mutant_proofs.py` pass on A0's, E0's and
+  F0's RTL with `scan_en` and `test_mode` held low, two properties in E0's
+  assertion file catch the table-write decode and the stuck magnitude bit,
+  and the long loop run of `make signoff` catches the integrator limit.
+  Survivor 28 (lane 20 `acc_i[21]` stuck at 0 while the sum is positive) is
+  listed: a lane sum stays below 2^21 by the specification's bound, which is
+  reasoning, not a proof. The properties are checked in simulation only.
 - Sign-off's own rtl check still rests some points on random cycles (A0, B0
-  and D0 103, C0 104 of 31,153, E0 245 of 28,297); the project's complete
-  proofs of all five final netlists stand beside it.
-- Release 1.3's one-command clean run (run 030) stopped when the disk
-  filled, after A0's sign-off and 39 own checks. B0's, C0's and D0's
-  sign-offs were not repeated for this release, and D0's pin comparison and
-  a few E0 checks ran in the working build instead. The next release run
-  should be one clean `make signoff SIGNOFF_FLAGS=--release` with the disk
-  cleared of old build folders first (about 40 GB free is enough).
+  and D0 103, C0 104 of 31,153, E0 245 of 28,297, F0 140 of 25,669); the
+  project's complete proofs of all six final netlists stand beside it.
+- F0's hold margin at the fast corner is +0.046 ns, on the `fft_sos` input
+  port into `u_fft_rx`, against E0's +0.089 ns. Its band straps over the
+  SRAMs' VDD! pins follow its own macros, so its VDD pin shapes equal C0's
+  only on the 60 um strap pitch (`make f0-pins` compares them there and
+  lists the others). F0's port activity equals E0's in the 12 runs of the
+  bench's list at one seed. The long loop-limit run and the scan and reset
+  benches are not compared.
+- The router's own pin access on a floorplan with its grid found access
+  points for every macro pin even where the fault that stopped C0's first
+  routing was rebuilt, so F0's channels rest on C0's offsets against the strap
+  pitch, which the floorplan enforces, and on detailed routing (run 031).
 - The IR drop is fed at every TopMetal1 pin of the block, so it shows the
   block's grid only (integration notes). DRC density rules were not run, and
   release runs leave out the kit's extra DRC rules for a block of this size.
   They were run once on D0's and E0's layouts (run 028) and earlier on C0's
-  (run 021), with no marker.
+  (run 021), with no marker. On F0's layout (run 032) seven of their eight
+  decks had finished without a marker outside the SRAMs at landing, and the
+  eighth (`extra0`) was still running.
 - The scan enable's change between shift and capture is timed statically
   only; no simulation exercises it at speed. `test_mode` stays held in both
   modes, so the models carry no arc on it.
@@ -160,18 +176,21 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 | command | what it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command: model check, fresh cases, bench, coverage and mutants under sign-off, layout through placement, floorplan check, proof of the placed netlist, early sign-off, bound assertions, mutant proofs, B0's bench, early sign-off and bound checks, C0's placement with its region fill, the proof of its placed netlist and its early sign-off, D0's bench, placement with its region fill, placed proof and early sign-off, and E0's bench, bound gate properties, open-enable proof, placement with its region fill, placed proof, early sign-off, scan shift through every chain of its placed netlist and the probe of the scan step's gate check |
+| `bash scripts/ci.sh` | the test command, in groups that run side by side: model check, fresh cases, the function checks under sign-off of A0 (bench, coverage, mutants), B0, D0, E0 and F0, the layouts of A0 and C0 to F0 through placement with their region fill, floorplan check, proofs of the placed netlists and early sign-offs of all six, bound assertions of A0, B0, E0 and F0, E0's open-enable proof and the probe of the scan step's gate check, scan shift through E0's and F0's placed chains, F0's short port comparison with E0, and the mutant proofs |
 | `make` | synthesis, floorplan, placement, clock tree, routing, ECO and the GDS of A0 in `build/psync/` |
 | `make b0` | the B0 ECO on A0's final database, in `build/psync_b0/` |
 | `make c0` | C0 from B0's netlist to GDS with C0's settings (`flow/settings/c0`), in `build/psync_c0/`; `make c0-STAGE` runs one stage |
 | `make d0` | D0 from the patched RTL, synthesized at 7.692 ns, to GDS with C0's and D0's settings and C0's pins, in `build/psync_d0/`; `make d0-STAGE` runs one stage |
 | `make e0` | E0 from the patched RTL with `e0/rtl.patch`, synthesized with clock gating, to GDS with C0's and D0's settings and C0's pins, in `build/psync_e0/`; `make e0-STAGE` runs one stage |
 | `make bench-e0-bind`, `make e0-bind-probe`, `make e0-open-proof` | E0's bench with a bound property for each new gate, the probe that shows each property failing on an enable that closes a cycle early, and the proof of E0's RTL with its new gates open against the patched RTL |
+| `make f0` | F0 from E0's RTL with `f0/rtl.patch`, synthesized with clock gating, to GDS with C0's, D0's and F0's settings and C0's pins, in `build/psync_f0/`; `make f0-STAGE` runs one stage, `make f0-capture` reads the SRAM capture paths |
+| `make bench-f0-bind`, `make f0-tb-probe`, `make f0-compare`, `make f0-compare-probe` | F0's bench with F0's bank checker and E0's gate properties, the old checker failing on F0, every bench run's port activity on F0's RTL against E0's, and that comparison's probe |
+| `make e0-mutant-proofs`, `make f0-mutant-proofs`, `make e0-survivor-probes`, `make f0-survivor-probes` | the survivor proofs on E0's and F0's RTL and each other survivor run against the level's bench and properties |
 | `make idle-shares`, `python3 scripts/power_report.py` | the workload's idle cycles by unit, and a sign-off power folder (or two, compared) split by unit and kind |
-| `make signoff` | A0, B0, C0, D0 and E0 from the RTL to GDS, the whole sign-off of each, and beside them every own check of the five (logs and exit codes in `build/signoff/steps/`); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make views` | hand-off views of A0, B0, C0, D0 and E0 (GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC of each mode) in `build/views/`; `make d0-pins` and `make e0-pins` compare D0's and E0's abstracts with C0's |
+| `make signoff` | A0 to F0 from the RTL to GDS, the whole sign-off of each, and beside them every own check of the six (logs and exit codes in `build/signoff/steps/`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | hand-off views of A0 to F0 (GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC of each mode) in `build/views/`; `make d0-pins`, `make e0-pins` and `make f0-pins` compare D0's, E0's and F0's abstracts with C0's |
 | `make timing` | routed timing as the sign-off extracts it, by mode and corner |
-| `make equiv-final`, `make equiv-final-b0`, `make c0-equiv`, `make d0-equiv`, `make e0-equiv` | complete equivalence proofs of the final netlists against their RTL |
+| `make equiv-final`, `make equiv-final-b0`, `make c0-equiv`, `make d0-equiv`, `make e0-equiv`, `make f0-equiv` | complete equivalence proofs of the final netlists against their RTL |
 | `make b0-xor` | layer XOR of B0's GDS against A0's |
 | `make check` | the floorplan and scan check on the placed layout |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the reference model |
