@@ -42,6 +42,7 @@ include f0/sources.mk
 include flow/f0.mk
 include f0/bench.mk
 include f0/proofs.mk
+include g0/sources.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 
