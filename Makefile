@@ -43,6 +43,8 @@ include flow/f0.mk
 include f0/bench.mk
 include f0/proofs.mk
 include g0/sources.mk
+include g0/bench.mk
+include flow/g0.mk
 
 SETUP := flow/setup.tcl flow/settings.tcl
 

@@ -2,7 +2,7 @@
 
 A0_LAYOUT := build/psync
 B0_LAYOUT := build/psync_b0
-B0_ECO_SCRIPTS := flow/b0_eco.tcl flow/b0_common.tcl flow/common.tcl flow/setup.tcl flow/extract.tcl \
+B0_ECO_SCRIPTS := flow/b0_eco.tcl flow/b0_common.tcl flow/eco_edit.tcl flow/common.tcl flow/setup.tcl flow/extract.tcl \
 	flow/settings/floorplan.tcl flow/settings/route.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

@@ -5,6 +5,7 @@ source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/common.tcl
 source $flow_dir/b0_common.tcl
+source $flow_dir/eco_edit.tcl
 
 read_db $::env(A0_DB)
 set clock_tree_built 1
@@ -35,36 +36,6 @@ proc take_spare {master_name x y} {
   lappend taken [$best getName]
   puts [format "b0: %s at %.1f um" [$best getName] [microns $best_length]]
   return $best
-}
-
-proc touch {net} {
-  global touched
-  if {$net ne "NULL" && [$net getName] ni $touched} { lappend touched [$net getName] }
-}
-
-# Spares are dont_touch, which bars any change to their pins, so the mark comes off
-# for the edit and goes back on.
-proc attach {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  set locked [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  touch [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  $iterm connect $net
-  touch $net
-  $inst setDoNotTouch $locked
-}
-
-proc new_net {name} {
-  if {[[block] findNet $name] ne "NULL"} { error "b0: net $name exists already" }
-  odb::dbNet_create [block] $name
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  error "b0: net [$net getName] has no cell driver"
 }
 
 global_route -start_incremental
@@ -140,57 +111,6 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 
-# The router also rips up and reroutes neighbours of the new wires (one A0 net moved in a
-# trial), and neither FIXED wires nor dont_touch stop it. Every other routed net is
-# therefore made special for the detailed route, with its shapes copied as special wires,
-# and gets its own wire back afterwards.
-proc hold_wire {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      lassign [$shape getViaXY] x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-    }
-  }
-  $wire detach
-  $net setSpecial
-  return $wire
-}
-
-proc wire_shapes {wire} {
-  set found {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set box [$shape getBox]
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    lappend found [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $found
-}
-
-proc overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
-
 # A wire of A0 that crosses a pin of a used spare on Metal2 or below can shut the pin in,
 # as one did at spare_195_and2_1/X. Such nets stay free to move and count as touched if
 # they do.
@@ -235,11 +155,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/b0_drc.rpt -verbose 1
 
-dict for {net wire} $held {
-  odb::dbNet_destroySWires $net
-  $net clearSpecial
-  $wire attach $net
-}
+release_held $held
 dict for {net shapes} $released {
   if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
     puts "b0: [$net getName] moved to make way"

@@ -7,8 +7,8 @@ VIEW_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings/route.tcl
 # sessions run side by side under make -j, so each takes at most four threads
 VIEW_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
-.PHONY: views views-a0 views-b0 views-c0 views-d0 views-e0 views-f0
-views: views-a0 views-b0 views-c0 views-d0 views-e0 views-f0
+.PHONY: views views-a0 views-b0 views-c0 views-d0 views-e0 views-f0 views-g0
+views: views-a0 views-b0 views-c0 views-d0 views-e0 views-f0 views-g0
 
 # One revision's views: $(1) is its folder name, $(2) its routed database and $(3) its
 # functional core period, if not 8.333 ns. A revision whose database is missing fails

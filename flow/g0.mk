@@ -1,0 +1,75 @@
+# G0 layout: the metal-only ECO on the routed F0 database
+
+G0_LAYOUT := build/psync_g0
+G0_ECO_SCRIPTS := flow/g0_eco.tcl flow/b0_common.tcl flow/eco_edit.tcl flow/common.tcl flow/setup.tcl \
+	flow/settings.tcl flow/extract.tcl scripts/check_touched.py $(call settings,floorplan) $(call settings,route)
+G0_MAKE_ENV = FLOW_SETTINGS="$(F0_SETTINGS)" MACRO_MASTERS="$(F0_MACROS)"
+# The change may touch the beat data register's low half, the beat counter, its own nets
+# and the tie nets of the spares it takes, nothing else.
+G0_TOUCHED_RULES := --require u_fft_rx.beat_data 0-23 --require u_fft_rx.beat_count 0-13 --new g0_
+G0_PROBE := $(G0_LAYOUT)/probe
+
+.PHONY: g0 g0-xor g0-xor-probe g0-touched-probe g0-spares g0-equiv g0-pins g0-hold
+g0: $(G0_LAYOUT)/final.gds
+
+# F0's final.odb is written by the rule of its final.def and has no rule of its own, so
+# this stage reads whatever F0 database stands there and never rebuilds F0.
+$(G0_LAYOUT)/final.odb $(G0_LAYOUT)/final.def $(G0_LAYOUT)/final.v &: $(F0_LAYOUT)/final.odb $(G0_ECO_SCRIPTS) $(SDC)
+	mkdir -p $(G0_LAYOUT)/logs $(G0_LAYOUT)/reports
+	BUILD=$(G0_LAYOUT) F0_DB=$< $(G0_MAKE_ENV) TOUCHED_RULES="$(G0_TOUCHED_RULES)" \
+		$(PNR_RUN) flow/g0_eco.tcl 2>&1 | tee $(G0_LAYOUT)/logs/g0_eco.log
+
+$(G0_LAYOUT)/final.gds: $(G0_LAYOUT)/final.def flow/merge_gds.py
+	MACRO_MASTERS="$(F0_MACROS)" python3 flow/merge_gds.py $< $@ 2>&1 | tee $(G0_LAYOUT)/logs/gds.log
+
+# every layer of the cells unchanged against F0, the metal and via changes listed
+g0-xor: $(G0_LAYOUT)/final.gds scripts/layer_xor.py
+	$(KLAYOUT_PYTHON) scripts/layer_xor.py $(F0_LAYOUT)/final.gds $< 2>&1 | tee $(G0_LAYOUT)/reports/layer_xor.rpt
+
+# The XOR must fail on a copy of G0 with one cell moved by a site, and on a missing file.
+g0-xor-probe: $(G0_LAYOUT)/final.gds scripts/layer_xor.py scripts/move_cell_gds.py
+	mkdir -p $(G0_PROBE)
+	$(KLAYOUT_PYTHON) scripts/move_cell_gds.py $< $(G0_PROBE)/moved_cell.gds
+	if $(KLAYOUT_PYTHON) scripts/layer_xor.py $(F0_LAYOUT)/final.gds $(G0_PROBE)/moved_cell.gds \
+		> $(G0_PROBE)/moved_cell.rpt 2>&1; then \
+		echo "g0-xor-probe: FAIL, the XOR passed a moved cell"; exit 1; fi
+	tail -5 $(G0_PROBE)/moved_cell.rpt
+	if $(KLAYOUT_PYTHON) scripts/layer_xor.py $(F0_LAYOUT)/final.gds $(G0_PROBE)/missing.gds \
+		> $(G0_PROBE)/missing.rpt 2>&1; then \
+		echo "g0-xor-probe: FAIL, the XOR passed a missing file"; exit 1; fi
+	tail -2 $(G0_PROBE)/missing.rpt
+	echo "g0-xor-probe: the XOR failed on both bad inputs"
+
+# The reach check must fail on a report that names a net of another unit, a protected
+# input net, or lacks one of the cleared beat data nets.
+G0_TOUCHED := $(G0_LAYOUT)/reports/g0_touched_nets.txt
+G0_PROTECTED := $(G0_LAYOUT)/reports/g0_protected_nets.txt
+g0-touched-probe: $(G0_LAYOUT)/final.def scripts/check_touched.py
+	mkdir -p $(G0_PROBE)
+	python3 scripts/check_touched.py $(G0_TOUCHED) $(G0_PROTECTED) $(G0_TOUCHED_RULES)
+	{ cat $(G0_TOUCHED); echo "u_peak.probe_net u_peak.group_magnitude[76]"; } > $(G0_PROBE)/other_unit.txt
+	{ cat $(G0_TOUCHED); echo "$$(grep -m 1 . $(G0_PROTECTED)) u_fft_rx.beat_sos"; } > $(G0_PROBE)/protected.txt
+	grep -v ' u_fft_rx\.beat_data\[5\]$$' $(G0_TOUCHED) > $(G0_PROBE)/missing_bit.txt
+	for probe in other_unit protected missing_bit; do \
+		if python3 scripts/check_touched.py $(G0_PROBE)/$$probe.txt $(G0_PROTECTED) $(G0_TOUCHED_RULES) \
+			> $(G0_PROBE)/$$probe.rpt 2>&1; then \
+			echo "g0-touched-probe: FAIL, the check passed the $$probe report"; exit 1; fi; \
+		tail -1 $(G0_PROBE)/$$probe.rpt; \
+	done
+	echo "g0-touched-probe: the check failed on all three bad reports"
+
+g0-spares: g0/spares_used.rst
+g0/spares_used.rst: $(G0_LAYOUT)/final.odb scripts/spares_used.tcl
+	SPARES_DB=$< SPARES_LIST=$@ SPARES_LEVEL=G0 $(PNR_RUN) scripts/spares_used.tcl 2>&1 | tail -3
+
+# The routed G0 netlist against G0's sources, every compare point proved
+g0-equiv: g0-sources
+	$(MAKE) --no-print-directory equiv-final DESIGN_JSON=$(G0_JSON) EQ_FINAL=$(G0_LAYOUT)/final.v \
+		EQ_DIR=$(G0_LAYOUT)/equivalence EQ_FINAL_JOB=final
+
+# G0's abstract against F0's: the same outline, pins and straps
+g0-pins: views-f0 views-g0 scripts/compare_pins.py
+	python3 scripts/compare_pins.py $(VIEWS)/f0/$(DESIGN).lef $(VIEWS)/g0/$(DESIGN).lef
+
+$(VIEWS)/g0/%: MACRO_MASTERS := $(F0_MACROS)
+$(eval $(call revision_views,g0,$(G0_LAYOUT)/final.odb))
