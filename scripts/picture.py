@@ -16,6 +16,7 @@ UNITS = [
     ("clkbuf_", 0xFF00FF), ("hold", 0xFFFF00),
 ]
 OTHER = 0x636E72
+MARKED = 0x00FF66
 MACRO = 0xB8E994
 
 
@@ -33,7 +34,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def main(def_path, png_path, image_width):
+def main(def_path, png_path, image_width, window=None, marked=()):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
@@ -49,7 +50,7 @@ def main(def_path, png_path, image_width):
     layout.dbu = 0.001
     top = layout.create_cell("psync")
     layers = {}
-    for color in [c for _, c in UNITS] + [OTHER, MACRO, 0x000000]:
+    for color in [c for _, c in UNITS] + [OTHER, MACRO, MARKED, 0x000000]:
         layers[color] = layout.layer(db.LayerInfo(len(layers) + 1, 0))
     outline = layers[0x000000]
     x0, y0, x1, y1 = die
@@ -67,9 +68,12 @@ def main(def_path, png_path, image_width):
         x0, y0 = int(x) / unit, int(y) / unit
         if master.startswith("RM_"):
             color = MACRO
+        elif name.lstrip("\\") in marked:
+            color = MARKED
         else:
             color = next((c for prefix, c in UNITS if name.lstrip("\\").startswith(prefix)), OTHER)
-        top.shapes(layers[color]).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+        grow = 4 if color == MARKED else 0
+        top.shapes(layers[color]).insert(db.DBox(x0 - grow, y0 - grow, x0 + width + grow, y0 + height + grow))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#101418")
@@ -86,9 +90,15 @@ def main(def_path, png_path, image_width):
         props.frame_color = color
         props.dither_pattern = 0 if color != MACRO else 2
         view.insert_layer(view.end_layers(), props)
-    view.zoom_box(db.DBox(die[0] - 20, die[1] - 20, die[2] + 20, die[3] + 20))
-    view.save_image(png_path, image_width, int(image_width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40)))
+    box = window or (die[0] - 20, die[1] - 20, die[2] + 20, die[3] + 20)
+    view.zoom_box(db.DBox(*box))
+    view.save_image(png_path, image_width, int(image_width * (box[3] - box[1]) / (box[2] - box[0])))
 
 
+# DEF PNG [WIDTH [x0,y0,x1,y1 [FILE]]]: a window in um, and a file whose first words
+# name cells to draw in green, such as the spares that an ECO took
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 2400)
+    arguments = sys.argv[1:]
+    window = tuple(float(v) for v in arguments[3].split(",")) if len(arguments) > 3 else None
+    marked = {line.split()[0] for line in open(arguments[4]) if line.strip()} if len(arguments) > 4 else set()
+    main(arguments[0], arguments[1], int(arguments[2]) if len(arguments) > 2 else 2400, window, marked)
