@@ -153,12 +153,13 @@ SIGNOFF_OUT_C0 ?= build/signoff/psync_c0
 SIGNOFF_OUT_D0 ?= build/signoff/psync_d0
 SIGNOFF_OUT_E0 ?= build/signoff/psync_e0
 SIGNOFF_OUT_F0 ?= build/signoff/psync_f0
+SIGNOFF_OUT_G0 ?= build/signoff/psync_g0
 STEP_DIR ?= build/signoff/steps
 export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
-	e0-signoff e0-clocks f0-signoff f0-clocks
+	e0-signoff e0-clocks f0-signoff f0-clocks g0-signoff g0-clocks g0-hold
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
@@ -167,7 +168,9 @@ SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl
 	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins \
 	f0-regions f0-floorplan f0-offset-probe f0-bind f0-tb-probe f0-loop-limits f0-scan f0-scan-gates f0-xcheck-rtl \
 	f0-xcheck-netlist f0-tm2 f0-equiv f0-pins f0-compare f0-compare-probe \
-	e0-mutant-proofs e0-survivor-probes f0-mutant-proofs f0-survivor-probes mutant-proofs-gate-probe
+	e0-mutant-proofs e0-survivor-probes f0-mutant-proofs f0-survivor-probes mutant-proofs-gate-probe \
+	g0-floorplan g0-bind g0-runs g0-tb-probe g0-loop-limits g0-scan g0-scan-gates g0-xcheck-rtl g0-xcheck-netlist \
+	g0-tm2 g0-equiv g0-xor g0-xor-probe g0-touched-probe g0-spares g0-pins
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -177,7 +180,7 @@ LOOP_LIMITS_RUN := +test=loop_limits +loop_steps=280 +loop_return=290
 LOOP_LIMITS_TIMEOUT := 900
 
 .PHONY: signoff signoff-runs signoff-checks
-signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0 e0 f0
+signoff: $(BUILD)/final.gds b0 b0-synth b0-sources c0 d0 e0 f0 g0 g0-synth g0-sources
 	rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
 	scripts/step_summary.sh $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -202,6 +205,11 @@ signoff-runs:
 	$(STEP) f0-clocks env CLOCK_DEF=$(F0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_F0)/parasitics \
 		CLOCK_OUT=$(F0_LAYOUT)/reports/clocks CLOCK_SRAMS=9 MACRO_MASTERS="$(F0_MACROS)" \
 		$(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) g0-signoff signoff run signoff/psync_g0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_G0)
+	$(STEP) g0-clocks env CLOCK_DEF=$(G0_LAYOUT)/final.def CLOCK_PARASITICS=$(SIGNOFF_OUT_G0)/parasitics \
+		CLOCK_OUT=$(G0_LAYOUT)/reports/clocks CLOCK_SRAMS=9 MACRO_MASTERS="$(F0_MACROS)" \
+		$(OPENROAD_RUN) scripts/clock_report.tcl
+	$(STEP) g0-hold $(MAKE) --no-print-directory g0-hold SIGNOFF_OUT_F0=$(SIGNOFF_OUT_F0) SIGNOFF_OUT_G0=$(SIGNOFF_OUT_G0)
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -288,6 +296,25 @@ signoff-checks:
 	$(STEP) f0-mutant-proofs $(MAKE) --no-print-directory f0-mutant-proofs
 	$(STEP) f0-survivor-probes $(MAKE) --no-print-directory f0-survivor-probes
 	$(STEP) mutant-proofs-gate-probe $(MAKE) --no-print-directory mutant-proofs-gate-probe
+	$(STEP) g0-floorplan env BUILD=$(G0_LAYOUT) CHECK_DEF=$(G0_LAYOUT)/final.def FLOW_SETTINGS="$(F0_SETTINGS)" \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) g0-bind $(MAKE) --no-print-directory bench-g0-bind
+	$(STEP) g0-runs $(MAKE) --no-print-directory g0-runs
+	$(STEP) g0-tb-probe $(MAKE) --no-print-directory g0-tb-probe
+	$(STEP) g0-loop-limits $(MAKE) --no-print-directory g0-loop-limits
+	$(STEP) g0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(G0_LAYOUT)/final.v DESIGN_JSON=$(G0_JSON) \
+		SCAN_REPORT=$(F0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_g0_scan
+	$(STEP) g0-scan-gates $(MAKE) --no-print-directory g0-scan-gates
+	$(STEP) g0-xcheck-rtl $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(G0_JSON) SIM_DIR=build/sim_g0_xcheck
+	$(STEP) g0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(G0_LAYOUT)/final.v DESIGN_JSON=$(G0_JSON) \
+		SIM_DIR=build/sim_g0_xcheck
+	$(STEP) g0-tm2 python3 scripts/tm2_spacing.py $(G0_LAYOUT)/final.gds
+	$(STEP) g0-equiv $(MAKE) --no-print-directory g0-equiv
+	$(STEP) g0-xor $(MAKE) --no-print-directory g0-xor
+	$(STEP) g0-xor-probe $(MAKE) --no-print-directory g0-xor-probe
+	$(STEP) g0-touched-probe $(MAKE) --no-print-directory g0-touched-probe
+	$(STEP) g0-spares $(MAKE) --no-print-directory g0-spares-check
+	$(STEP) g0-pins $(MAKE) --no-print-directory g0-pins
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -9,7 +9,7 @@ G0_MAKE_ENV = FLOW_SETTINGS="$(F0_SETTINGS)" MACRO_MASTERS="$(F0_MACROS)"
 G0_TOUCHED_RULES := --require u_fft_rx.beat_data 0-23 --require u_fft_rx.beat_count 0-13 --new g0_
 G0_PROBE := $(G0_LAYOUT)/probe
 
-.PHONY: g0 g0-xor g0-xor-probe g0-touched-probe g0-spares g0-equiv g0-pins g0-hold
+.PHONY: g0 g0-xor g0-xor-probe g0-touched-probe g0-spares g0-spares-check g0-equiv g0-pins g0-hold g0-scan-gates
 g0: $(G0_LAYOUT)/final.gds
 
 # F0's final.odb is written by the rule of its final.def and has no rule of its own, so
@@ -73,3 +73,44 @@ g0-pins: views-f0 views-g0 scripts/compare_pins.py
 
 $(VIEWS)/g0/%: MACRO_MASTERS := $(F0_MACROS)
 $(eval $(call revision_views,g0,$(G0_LAYOUT)/final.odb))
+
+# The list of spares written again from the database must equal the committed one.
+g0-spares-check: $(G0_LAYOUT)/final.odb scripts/spares_used.tcl
+	SPARES_DB=$< SPARES_LIST=$(G0_LAYOUT)/reports/spares_used.rst SPARES_LEVEL=G0 $(PNR_RUN) scripts/spares_used.tcl 2>&1 | tail -1
+	diff g0/spares_used.rst $(G0_LAYOUT)/reports/spares_used.rst
+	echo "g0-spares-check: g0/spares_used.rst lists the spares of the database"
+
+# The scan step's clock gate check on G0's final database: the change adds no gate and
+# moves no test enable.
+G0_SCAN_CHECK := $(G0_LAYOUT)/scan_check
+g0-scan-gates: $(G0_LAYOUT)/final.odb
+	rm -rf $(G0_SCAN_CHECK)
+	mkdir -p $(G0_SCAN_CHECK)
+	cp $< $(G0_SCAN_CHECK)/place.odb
+	BUILD=$(G0_SCAN_CHECK) SCAN_CHECK_DB=$(G0_SCAN_CHECK)/place.odb MACRO_MASTERS="$(F0_MACROS)" $(PNR_RUN) flow/scan.tcl \
+		> $(G0_SCAN_CHECK)/check.log 2>&1 || { tail -5 $(G0_SCAN_CHECK)/check.log; exit 1; }
+	grep '^scan: [0-9]* clock gates, each' $(G0_SCAN_CHECK)/check.log
+
+# the change's corner of the layout, with the spares that it took in green
+G0_PICTURE_WINDOW := 1800,380,2900,1180
+$(G0_LAYOUT)/change.png: $(G0_LAYOUT)/final.def g0/spares_used.rst scripts/picture.py
+	awk '$$1 == "*" && $$3 ~ /^spare_/ { print $$3 }' g0/spares_used.rst > $(G0_LAYOUT)/reports/spares_taken.txt
+	test -s $(G0_LAYOUT)/reports/spares_taken.txt
+	python3 scripts/picture.py $< $@ 1600 $(G0_PICTURE_WINDOW) $(G0_LAYOUT)/reports/spares_taken.txt
+
+# Hold at every register that an fft_* input reaches, G0 against F0, on each one's
+# sign-off parasitics, one corner a session. G0 may not lose more than 2 ps anywhere.
+SIGNOFF_OUT_F0 ?= build/signoff/psync_f0
+SIGNOFF_OUT_G0 ?= build/signoff/psync_g0
+G0_HOLD := $(G0_LAYOUT)/reports/input_hold
+hold_report = env HOLD_CORNER=$(3) HOLD_DEF=$(1)/final.def HOLD_PARASITICS=$(2)/parasitics \
+	MACRO_MASTERS="$(F0_MACROS)" HOLD_OUT=$(G0_HOLD)/$(4)_$(3).rpt $(OPENROAD_RUN) scripts/input_hold.tcl
+
+g0-hold: $(G0_LAYOUT)/final.def scripts/input_hold.tcl scripts/compare_hold.py
+	mkdir -p $(G0_HOLD)
+	$(call hold_report,$(F0_LAYOUT),$(SIGNOFF_OUT_F0),fast,f0)
+	$(call hold_report,$(G0_LAYOUT),$(SIGNOFF_OUT_G0),fast,g0)
+	python3 scripts/compare_hold.py $(G0_HOLD)/f0_fast.rpt $(G0_HOLD)/g0_fast.rpt
+	$(call hold_report,$(F0_LAYOUT),$(SIGNOFF_OUT_F0),slow,f0)
+	$(call hold_report,$(G0_LAYOUT),$(SIGNOFF_OUT_G0),slow,g0)
+	python3 scripts/compare_hold.py $(G0_HOLD)/f0_slow.rpt $(G0_HOLD)/g0_slow.rpt
