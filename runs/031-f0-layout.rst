@@ -158,6 +158,40 @@ database have their test enable on ``scan_en``, and the region fill at
 placement is at most 48.2% in the lanes, 24.8% in the spine and 18.1% in the
 east region.
 
+Input hold
+----------
+
+F0's thinnest hold, +0.046 ns at the fast corner on ``fft_sos`` into
+``u_fft_rx.beat_sos``, comes from a shorter data path, not from the clock.
+Read at the fast corner in func, on each revision's sign-off parasitics and
+final DEF (``scripts/input_hold.tcl``, written later for G0's comparison):
+
+=======================================  ==============  ==============
+item                                     E0              F0
+=======================================  ==============  ==============
+register, distance from the pin          338 um          180 um
+input buffer and its load                buf_1, 40 fF    buf_1, 20 fF
+hold cell on the path                    one delay cell  none
+data path after the budget's edge        0.158 ns        0.066 ns
+register clock arrival (tree levels)     0.936 ns (11)   0.960 ns (13)
+library hold time                        -0.093 ns       -0.100 ns
+slack                                    +0.123 ns       +0.046 ns
+=======================================  ==============  ==============
+
+The data path is 0.091 ns shorter in F0. About 0.065 ns of that is E0's hold
+cell, which F0's repair did not add: before F0's ECO the path read +0.056 ns on
+the flow's own extraction, above its 0.05 ns repair margin, and +0.046 ns on
+the sign-off's. The rest comes from the floorplan, which put the register 179
+um from its pin instead of 338 um, so the input buffer drives half the load.
+The later clock at the register (+0.024 ns) is matched by the later clock of
+the port budget's reference register (+0.031 ns). Every ``fft_*`` endpoint is
+0.045 to 0.174 ns thinner than in E0. E0 has delay cells on 21 of its 50
+``fft_*`` inputs and F0 on none, and ``fft_sos``, ``fft_valid`` and
+``fft_data`` bits 2, 13, 20, 26, 29, 30, 33, 36 and 44 carry no hold cell at
+all. A full-layer stepping can act on it by repairing input hold with a
+margin read on the sign-off's extraction, or by placing the input registers
+back towards E0's distance. G0, a metal-only respin, inherits it.
+
 Survivors of E0 and F0
 ----------------------
 
@@ -195,4 +229,4 @@ that bound, not on a proof; the largest lane sum seen in E0's bench was
 CI's 12 runs, and the properties are checked in simulation only.
 
 What was not run here: F0's whole sign-off and the kit's extra DRC rules
-(run 032).
+(runs 033 and 034).
