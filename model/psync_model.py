@@ -10,11 +10,14 @@ BEATS = BINS // 2
 STORE_SIZE = 28672
 STORE_BASE_BIN = 2048
 DC_INDEX = 14336
+DC_CARRIER = BINS // 2
 PRODUCT_LIMIT = 127
 TABLE_WORDS = 512
 
 # CORDIC angles, 65536 a turn
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
+
+REVISIONS = ("a0", "b0", "g0")
 
 LOOP_MIN = -(1 << 23)
 LOOP_MAX = (1 << 23) - 1
@@ -237,15 +240,20 @@ class FrameResult:
 
 
 def run_frame(i_part, q_part, structure, settings, loop=None, revision="a0"):
-    """Search one symbol given as bins; revision "b0" adds the two metal fixes."""
+    """Search one symbol given as bins; revision "b0" adds the two metal fixes,
+    and "g0" also clears carrier 16,384 ahead of the products, as G0's RTL does."""
+    assert revision in REVISIONS
     assert 3 <= structure.dx <= 32 and structure.noc % 2 == 1 and structure.noc <= 27649
     assert settings.o_min >= -96 and settings.span >= 1 and settings.o_min + settings.span <= 96
     assert 0 <= settings.shift <= 15 and 0 <= settings.timing_gain < 4096
     loop = loop or LoopState()
-    d_i, d_q = products(np.asarray(i_part, dtype=np.int64),
-                        np.asarray(q_part, dtype=np.int64),
-                        structure.dx, settings.shift)
-    if revision == "b0":
+    i_part = np.array(i_part, dtype=np.int64)
+    q_part = np.array(q_part, dtype=np.int64)
+    if revision == "g0":
+        i_part[DC_CARRIER] = 0
+        q_part[DC_CARRIER] = 0
+    d_i, d_q = products(i_part, q_part, structure.dx, settings.shift)
+    if revision != "a0":
         d_i[DC_INDEX] = 0
         d_q[DC_INDEX] = 0
 
@@ -262,7 +270,7 @@ def run_frame(i_part, q_part, structure, settings, loop=None, revision="a0"):
     res_timing = fine_timing(theta, settings.timing_gain)
 
     updated = loop
-    if settings.loop_enable and (revision != "b0" or lock):
+    if settings.loop_enable and (revision == "a0" or lock):
         updated = loop_update(loop, o_star, res_timing, settings)
 
     return FrameResult(offsets, c_i, c_q, magnitudes, o_star, peak, lock,
