@@ -228,10 +228,15 @@ foreach group {0 1 2} {
 }
 
 # Route the touched nets only. Their old wires go; every other wire stays as in F0.
+# They keep three times the minimum spacing: at the minimum, their coupling added up to
+# 10 fF to the clock branches of the fft_* input registers and took up to 10 ps off
+# those registers' hold at the fast corner.
+create_ndr -name g0_apart -spacing {Metal2:Metal5 *3} -width {Metal2:Metal5 *1}
 foreach name $touched {
   set net [[block] findNet $name]
   if {[dict exists $protected $net]} { error "g0: the change touches protected net $name" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  assign_ndr -ndr g0_apart -net $name
 }
 global_route -end_incremental
 
