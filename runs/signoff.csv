@@ -105,3 +105,18 @@ psync_f0,setup_slack_ns,0.512374
 psync_f0,synth_cells,51718
 psync_f0,timed_endpoints,56018
 psync_f0,wire_length_um,5.56232e+06
+psync_g0,bench_search_cycles,54341
+psync_g0,bench_search_passes,8
+psync_g0,c0_aspect_ratio,3.814
+psync_g0,c0_die_area_um2,5.30486e+06
+psync_g0,cell_area_um2,1.04745e+06
+psync_g0,core_area_um2,5.2596e+06
+psync_g0,die_area_um2,5.30486e+06
+psync_g0,e0_power_mw,52.2068
+psync_g0,hold_slack_ns,0.04457
+psync_g0,period_ns,8.333
+psync_g0,power_mw,52.2068
+psync_g0,search_cycles_six_passes,40755.8
+psync_g0,setup_slack_ns,0.512807
+psync_g0,synth_cells,51905
+psync_g0,wire_length_um,5.58244e+06

@@ -128,6 +128,22 @@ f0_function_checks() {
     signoff_partial_of signoff/psync_f0.toml "$out/f0.verdict" --only lock,design,bench --out "$out/signoff-f0"
 }
 
+g0_function_checks() {
+  make b0-sources e0-sources f0-sources g0-sources &&
+    signoff_partial_of signoff/psync_g0.toml "$out/g0.verdict" --only lock,design,bench --out "$out/signoff-g0"
+}
+
+# G0's netlist comes from the sources step, as B0's does.
+g0_early_signoff() {
+  signoff_partial_of signoff/psync_g0.toml "$out/g0-early.verdict" --early build/psync_g0/synth/psync.v \
+    --out "$out/signoff-g0-early"
+}
+
+# G0's bound runs, its own run and the probe of its bench patch both ways
+g0_bench_checks() {
+  make bench-g0-bind G0_SIM_DIR=$out/sim_g0 && make g0-runs && make g0-tb-probe
+}
+
 # E0's gate properties in every bench run, and its RTL with the new gates held open
 # against the patched RTL
 e0_gate_checks() {
@@ -220,6 +236,9 @@ work+=(
   "step d0 d0_function_checks"
   "step e0 e0_function_checks"
   "step f0 f0_function_checks"
+  "step g0 g0_function_checks"
+  "step g0-early g0_early_signoff"
+  "step g0-bench g0_bench_checks"
   "step b0 b0_function_checks"
   "step b0-early b0_early_signoff"
   "step f0-compare make f0-compare-short"
@@ -249,7 +268,7 @@ step model model_check
 step cases cases_current
 # The patched sources and B0's netlist are read by several groups. Built once here, they
 # are up to date when the groups' makes look at them, and no two makes write them at once.
-step sources make -k b0-synth b0-sources e0-sources f0-sources
+step sources make -k b0-synth b0-sources e0-sources f0-sources g0-synth g0-sources
 
 # Two chains share the 15 cores. The first holds 8 threads, for the layouts and then for
 # two lanes of four. The second holds 7, for A0's function checks and then for one lane,
