@@ -133,8 +133,8 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.py
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 	python3 scripts/picture.py $< $@ 1600
 
-# The whole sign-offs of A0 to F0, one after another, and beside them the project's own
-# checks of the six revisions: the region fill of C0 to F0 at placement, the floorplan,
+# The whole sign-offs of A0 to G0, one after another, and beside them the project's own
+# checks of the seven revisions: the region fill of C0 to F0 at placement, the floorplan,
 # scan and spare rules on the routed layout, the bound assertions and the long loop-limit
 # run, the scan shift through every chain, the four-state reset check of the RTL and of
 # the final netlist, TopMetal2 spacing, the complete equivalence proof of the final
@@ -142,10 +142,13 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 # abstracts' pins against C0's, for E0 the open-enable proof and the probes of that
 # proof, of its gate properties and of the scan step's gate check, for F0 the scan step's
 # gate check, the probes of its channel offsets and bank checker, and its port activity
-# against E0's with that comparison's probe, and the survivor proofs and probes of E0 and
-# F0. The clock arrivals read each sign-off's parasitics, so they follow it. Every step
-# runs and keeps its log in STEP_DIR, and the target fails if any step failed or left no
-# status.
+# against E0's with that comparison's probe, the survivor proofs and probes of E0 and
+# F0, and for G0 its own bench runs and the probe of its bench patch, the layer XOR
+# against F0, the reach check of the change with its probe, the list of spares, the pins
+# against F0's, the input hold against F0's and the paths through the change. The clock
+# arrivals, the input hold and those paths read each sign-off's parasitics, so they
+# follow it. Every step runs and keeps its log in STEP_DIR, and the target fails if any
+# step failed or left no status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
@@ -159,7 +162,7 @@ export STEP_DIR
 STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
-	e0-signoff e0-clocks f0-signoff f0-clocks g0-signoff g0-clocks g0-hold
+	e0-signoff e0-clocks f0-signoff f0-clocks g0-signoff g0-clocks g0-hold g0-change-timing
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
@@ -210,6 +213,7 @@ signoff-runs:
 		CLOCK_OUT=$(G0_LAYOUT)/reports/clocks CLOCK_SRAMS=9 MACRO_MASTERS="$(F0_MACROS)" \
 		$(OPENROAD_RUN) scripts/clock_report.tcl
 	$(STEP) g0-hold $(MAKE) --no-print-directory g0-hold SIGNOFF_OUT_F0=$(SIGNOFF_OUT_F0) SIGNOFF_OUT_G0=$(SIGNOFF_OUT_G0)
+	$(STEP) g0-change-timing $(MAKE) --no-print-directory g0-change-timing SIGNOFF_OUT_G0=$(SIGNOFF_OUT_G0)
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl

@@ -9,7 +9,7 @@ G0_MAKE_ENV = FLOW_SETTINGS="$(F0_SETTINGS)" MACRO_MASTERS="$(F0_MACROS)"
 G0_TOUCHED_RULES := --require u_fft_rx.beat_data 0-23 --require u_fft_rx.beat_count 0-13 --new g0_
 G0_PROBE := $(G0_LAYOUT)/probe
 
-.PHONY: g0 g0-xor g0-xor-probe g0-touched-probe g0-spares g0-spares-check g0-equiv g0-pins g0-hold g0-scan-gates
+.PHONY: g0 g0-xor g0-xor-probe g0-touched-probe g0-spares g0-spares-check g0-equiv g0-pins g0-hold g0-scan-gates g0-change-timing
 g0: $(G0_LAYOUT)/final.gds
 
 # F0's final.odb is written by the rule of its final.def and has no rule of its own, so
@@ -118,3 +118,16 @@ g0-hold: $(G0_LAYOUT)/final.def scripts/input_hold.tcl scripts/compare_hold.py
 	$(call hold_report,$(F0_LAYOUT),$(SIGNOFF_OUT_F0),slow,f0)
 	$(call hold_report,$(G0_LAYOUT),$(SIGNOFF_OUT_G0),slow,g0)
 	python3 scripts/compare_hold.py $(G0_HOLD)/f0_slow.rpt $(G0_HOLD)/g0_slow.rpt --tolerance $(G0_HOLD_TOLERANCE)
+
+# Paths through the change's own nets, from the counter and the beat data register into
+# the differential stage, in both modes at every corner on the sign-off's parasitics
+G0_THROUGH := $(G0_LAYOUT)/reports/change_timing.rpt
+g0-change-timing: $(G0_LAYOUT)/final.def scripts/through_slack.tcl
+	rm -f $(G0_THROUGH)
+	for mode in func shift; do for corner in slow typ fast; do \
+		THROUGH_CORNER=$$corner THROUGH_MODE=$$mode THROUGH_DEF=$< THROUGH_PARASITICS=$(SIGNOFF_OUT_G0)/parasitics \
+			THROUGH_NETS='g0_*' MACRO_MASTERS="$(F0_MACROS)" $(OPENROAD_RUN) scripts/through_slack.tcl \
+			> $(G0_LAYOUT)/logs/through_$${mode}_$${corner}.log 2>&1 || { tail -3 $(G0_LAYOUT)/logs/through_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^through' $(G0_LAYOUT)/logs/through_$${mode}_$${corner}.log >> $(G0_THROUGH); \
+	done; done
+	cat $(G0_THROUGH)
