@@ -671,3 +671,113 @@ the layout records of A0 and C0. It gave the rows F1 to F3.
        the floorplan stops on any other offset.
      - ``make f0-offset-probe`` (the floorplan stops on bank 6's channel
        moved 1.44 um); detailed routing with no pin-access fault
+
+Reading of release 1.4
+----------------------
+
+A reading of release 1.4 (the records 031 and 032, F0's patches, floorplan
+rules, port comparison, survivor table, layout picture and README) gave the
+rows K4 to K6. F0's layout, read path and records stand as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K4
+     - high
+     - Run 032's F0 sign-off had not finished when release 1.4 was made, so
+       F0 was not signed off by a whole run. The run shared the machine with
+       the extra-rule DRC.
+     - The release run starts with its build folders cleared and no other
+       long job beside it, and its record gives its wall time, the core
+       count and the disk it used.
+     - run 034 (the release run of release 1.5)
+   * - K5
+     - medium
+     - The kit's extra DRC rules on F0: deck ``extra0`` was still running at
+       landing, and an earlier attempt ran over 2 h 25 min.
+     - The deck runs to its end in a folder of its own, and its markers are
+       recorded, or the time it was given is stated.
+     - run 033
+   * - K6
+     - medium
+     - F0's hold at the fast corner is +0.046 ns on the ``fft_sos`` input
+       into ``u_fft_rx``, the thinnest of all revisions, and G0 cannot add a
+       hold cell. Its cause was not named.
+     - F0's record names the cause against E0's arrival at that register, so
+       that a later full-layer stepping can act on it.
+     - run 031's record (the section on the input hold)
+
+Review of revision G0
+---------------------
+
+The plan for G0 was reviewed once, by reading, against the differential
+stage, front end and store RTL, the patches of B0, E0 and F0, the held bench's
+bound checkers, E0's gate properties, the model's case generator and the
+records of B0's ECO and of the complete proofs. The change itself was found
+right: a cleared DC carrier ahead of the delay line and both late operand
+selections zeroes exactly d[14,336] and d[14,336 - Dx] for every Dx from 3
+to 32. It gave the rows G5 to G9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G5
+     - high
+     - The held bench's ``write_word`` and ``dc_slot`` checkers compare every
+       store word with the products as formed, so on G0 they fail on every
+       frame whose DC carrier is not zero.
+     - G0's testbench patch makes them expect zero in both products for the
+       frame's Dx and keeps the store image as formed for its comparison
+       with the model's store files.
+     - the held bench with G0's patch on G0's RTL and netlist;
+       ``make g0-tb-probe`` (F0's bench fails on G0's RTL and G0's on F0's)
+   * - G6
+     - high
+     - A clear inside ``u_diff`` leaves ``history[0]`` at zero while E0's
+       ``u_beat_gate`` shadow, loaded from ``u_diff``'s beat data port, still
+       holds the carrier, so that property fails on the cycle after beat
+       8,192.
+     - The clear is made on ``u_fft_rx``'s beat data output, whose only
+       load is ``u_diff``.
+     - E0's gate properties bound in G0's bench runs (``make bench-g0-bind``)
+   * - G7
+     - high
+     - The held runs read B0's expected files, and the runs with Dx 3 and 8
+       put the DC carrier on the winning pilot grid, so G0 changes their
+       expected results. Regenerating B0's files in place would break B0 to
+       F0.
+     - A model revision ``g0`` whose generator writes ``g0_exp_*`` beside
+       B0's files, which stay byte-identical. G0's patch loads them.
+     - B0 to F0 benches on the new case folder; G0's bench on G0's files
+   * - G8
+     - medium
+     - The complete proof is sequential and pairs no registers, so a clear
+       at the store's write port or on another beat counter would also prove
+       equal.
+     - The ECO stage's touched-net report is checked to name the 24 beat
+       data nets and the counter's, and nothing in another unit.
+     - G0's complete proof; ``make g0-touched-probe`` (the check fails on a
+       net of another unit, a protected net and a missing beat data net)
+   * - G9
+     - medium
+     - B0's stage counts a net as touched as soon as its router moves it, so
+       a reroute of ``fft_sos`` or an ``fft_data`` net crossing a used
+       spare's pins would pass the frozen check, and only F0's +0.046 ns
+       hold at fast would show it.
+     - The stage takes no spare with another net's wire over a pin, holds
+       every other net, and fails if an ``fft_*`` input net or the
+       start-of-symbol register's data input or output is among its touched
+       nets. Hold at every ``fft_*`` endpoint is compared with F0's.
+     - the stage's check (``make g0-touched-probe``); ``make g0-hold``

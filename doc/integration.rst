@@ -493,3 +493,39 @@ F0's views are written by ``make views-f0`` into ``build/views/f0`` and
 checked as the others are. The mean clock-to-output of its functional models
 was 2.508 ns (slow), 1.547 ns (typ) and 1.009 ns (fast) over 222 arcs, and
 2.582 ns, 1.595 ns and 1.042 ns over 254 arcs in its shift models.
+
+Revision G0
+-----------
+
+G0 is a metal-only respin of F0's routed database (PSYNC specification,
+Revision G0). For the chip it is F0 with one function change: the products
+that contain the DC carrier, d[14,336] and d[14,336 - Dx], are both stored as
+zero, so no correlation whose pilot pair touches the tuner's spur carries it.
+Results differ from F0's only on frames whose DC carrier lies on the winning
+pilot grid. Ports, cycles, latencies, constraints, clocks, outline, pins and
+supply straps are F0's, and no cell was added, removed, moved or resized.
+
+Only metal and via layers differ from F0's masks. The layer XOR of G0's GDS
+against F0's (``make g0-xor``) is empty on every other layer, Cont included.
+The layers that differ are listed below, from run 033.
+
+=================  ======================================================
+layers              G0 against F0
+=================  ======================================================
+equal               Activ, GatPoly, Cont, pSD, NWell, and every other base
+                    layer; Metal1, TopVia1, TopMetal1 and every pin and
+                    text layer
+differ              Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5,
+                    all inside (1,800, 304) to (2,835, 1,177) um
+=================  ======================================================
+
+G0's views are written by ``make views-g0`` into ``build/views/g0`` and
+checked as the others are. Its abstract is byte for byte F0's, and
+``make g0-pins`` finds the outline, all 245 pins and 406 shapes equal. Its
+Liberty models give the same mean clock-to-output as F0's (2.508 ns slow,
+1.547 ns typ, 1.009 ns fast over 222 arcs in func). Its constraints differ
+from F0's only in the reference register of the port budgets, which the views
+take as the earliest-clocked register: the change's wires shift clock
+arrivals by a few picoseconds, so another register is earliest, with the same
+budgets. Power on the workload run is 52.2 mW (F0 52.1 mW) and the hold at
+every ``fft_*`` input is within 6 ps of F0's at the fast corner (run 033).

@@ -870,3 +870,92 @@ of its DOUT pin. The capture paths' worst slack is +0.010 ns at placement,
 +0.726 ns after the tree and +0.721 ns on the routed layout with the sign-off's
 extraction (bank 6 each time, ``make f0-capture``), against E0's +0.934 ns
 at placement and +1.666 ns after the tree.
+
+Revision G0
+-----------
+
+G0 is F0's next stepping for the same chip, a metal-only respin of F0's routed
+database, as B0 was of A0's. Both revisions ship, so F0 stays as released. G0
+changes one thing. The tuner's DC spur sits on carrier 16,384, and two stored
+products contain that carrier: d[14,336] = X[16,384] conj(X[16,384 + Dx]),
+which B0's change one already stores as zero, and d[14,336 - Dx] =
+X[16,384 - Dx] conj(X[16,384]), its conjugate partner one pilot spacing below.
+G0 stores both as zero for every Dx from 3 to 32. Ports, cycles, latencies,
+search time, the loop and its lock behaviour are F0's, and results differ from
+F0's only where the second product was on the winning pilot grid.
+
+The change
+~~~~~~~~~~
+
+d[14,336 - Dx] lands in word 3,584 - ceil(Dx/4), slot (-Dx) mod 4, so a clear
+at the store's write port would need Dx. The DC carrier, on the other hand,
+always arrives in the low half of beat 8,192, and a carrier of zero gives zero
+in both products after quantization. G0 therefore clears bits [23:0] of
+``u_fft_rx``'s beat data output while the beat counter reads 8,192. That output
+feeds only ``u_diff``, so the delay line, both late operand selections, E0's
+``u_beat_gate`` shadow and the bench's product checker all see the cleared
+carrier. The counter equals the beat index except on a restart in capture,
+whose beat 0 carries bins 0 and 1, below every stored product. B0's clear at
+the write-data register stays.
+
+The clear sits after the beat data register, so the register keeps the
+carrier and scan shift data passes unchanged. Every scan data input on the
+register's outputs stays on the original nets.
+
+Cells and wiring
+~~~~~~~~~~~~~~~~
+
+The change takes 42 spare cells from 34 clusters and adds no cell
+(``g0/spares_used.rst`` lists each with its cluster, place and nets):
+
+=====================  =====  ======================================================
+group                  cells  function
+=====================  =====  ======================================================
+clears                 24     MUX2, A0 on ``beat_data[b]``, A1 on its tie-low net, output into every load of the bit in ``u_diff``
+decode                 13     7 NOR2, 4 NAND2 and 2 MUX2 on the 14 ``beat_count`` outputs, low on 8,192
+repeaters              2      INV, splitting the 500 um run from the counter to the clears
+select drivers         3      INV, eight clears each (the fanout limit is 8)
+=====================  =====  ======================================================
+
+The counter's registers stand about 600 um south of the beat data register,
+near ``u_diff``'s index logic, so the decode is built there and only its
+output travels north. Each clear takes the nearest free MUX2 to its bit's
+register and loads, and the spine's small clusters hold one MUX2 each, so the
+clears reach out to 412 um. The paths through them keep over 5 ns of slack.
+The ECO stage takes no spare that has another net's wire over a pin on Metal2
+or below, so that no neighbour is freed for the router. It never frees the
+``fft_*`` input nets or the start-of-symbol register's data input and output,
+because F0's thinnest hold (+0.046 ns at fast) is the ``fft_sos`` input into
+that register. The register's scan data input hangs on ``beat_data[13]``,
+whose loads the change moves, so that net is rerouted.
+
+Checks
+~~~~~~
+
+The complete equivalence proof is sequential and pairs no registers, so a
+clear at the store's write port or on another counter would also prove equal.
+The ECO stage therefore writes each touched net with its driver, and a check
+accepts only the 24 beat data nets, the 14 counter nets, the change's own nets
+and the tie nets of the clusters it took. The check fails on a report with a
+net of another unit, with a protected input net, or without one of the beat
+data nets (``make g0-touched-probe``).
+
+Verification
+~~~~~~~~~~~~
+
+G0's testbench is F0's with G0's patch. Its store and bank checkers expect
+zero in d[14,336] and in d[14,336 - Dx] for the frame's Dx, and a new check
+looks at the second product's word and slot. The store image stays as formed,
+so it still matches the model's store files, and the runs read the model's G0
+results (``g0_exp_*``). In the reference model, revision ``g0`` is B0 with
+carrier 16,384 cleared ahead of the products, which gives exactly B0's
+products with d[14,336 - Dx] set to zero. Of the held frames, ``a_m96``,
+``a_0``, ``b_p16``, ``b_p16_range`` and loop frames 1 and 3 change their
+results, since their DC carrier lies on the winning pilot grid.
+
+The held list stays at its 12 runs. G0's own run (``make g0-runs``) searches
+one symbol with a DC spur over data and pilot combs three times in a row, at
+Dx 32, 5 and 6, with carrier 16,384 on each winning pilot grid, so the zero is
+seen at word 3,576 slot 0, word 3,582 slot 3 and word 3,582 slot 2 in turn.
+``make g0-tb-probe`` runs F0's bench on G0's RTL and G0's bench on F0's RTL,
+and both fail on the store words 3,576 to 3,584 only.

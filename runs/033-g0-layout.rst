@@ -1,0 +1,91 @@
+Run 033: revision G0, the metal-only respin of F0
+=================================================
+
+G0 clears the low half of ``u_fft_rx``'s beat data output on beat 8,192, so
+that both stored products that contain the DC carrier are zero (PSYNC
+specification, Revision G0). The RTL patch (``g0/rtl.patch``) renames the
+module's output and keeps the register's name, so the register pairs by name
+with F0's netlist. The ECO stage (``flow/g0_eco.tcl``, ``make g0``) edits F0's
+final database and routes only the nets it touches.
+
+Cone and spares
+---------------
+
+Before the ECO was written, F0's final database was read for the cone. Each of
+``beat_data[0]`` to ``[23]`` drives two or three cells of ``u_diff`` and one
+scan data input. Bit 13 also drives ``remap15970``, a cell that repair renamed
+and whose loads are all in ``u_diff``, so ``u_diff`` is the only functional
+load. The stage checks this again and stops on any other load. The beat data
+registers stand around (2,236, 1,120) um, in the north street over the spine,
+and the beat counter's 14 registers about 600 um south at (2,295, 500) um.
+Their paths have over 5.9 ns (data) and 3.8 ns (counter) of setup slack at
+the slow corner, so a clear 400 um away costs nothing that matters.
+
+Within 700 um of the two groups, 396 spares were unused. 87 of them have
+another net's wire over a pin on Metal2 or below, which the router would have
+to free, so the stage leaves them. The small clusters of the spine and street
+hold one MUX2 each, so the 24 clears take 24 clusters and reach out to 412 um.
+
+============  =====  ==========================================================
+group         cells  spares
+============  =====  ==========================================================
+clears        24     MUX2, nearest free one to each bit's register and loads
+decode        13     7 NOR2, 4 NAND2, 2 MUX2 beside the counter
+repeaters     2      INV at one and two thirds of the way north
+selects       3      INV, eight clears each, west to east
+============  =====  ==========================================================
+
+42 spares from 34 clusters, all listed in ``g0/spares_used.rst``.
+
+Trials
+------
+
+Trial 1 routed the touched nets at the default spacing. The router reported no
+violation, every other net was held, and the reach check passed (114 nets: 24
+beat data, 14 counter, 42 new and 34 tie nets). But the sign-off's timing
+(``--only timing``) gave +0.040 ns of hold at the fast corner on ``fft_sos``,
+against F0's +0.046 ns. The input nets were untouched, and the path showed two
+effects of coupling:
+
+- The register's clock came 6 ps later. The branch through
+  ``clkbuf_9_8_0_clk_core`` carried 89.1 fF against F0's 79.2 fF, and the leaf
+  above it 221.1 fF against 213.6 fF, from new wires beside them.
+- On some inputs the data came earlier. ``fft_data[30]``'s buffer drove
+  22.0 fF against F0's 24.6 fF, since the beat data nets that had run beside
+  it were rerouted to the clears.
+
+49 of the 50 ``fft_*`` endpoints lost 3 to 10 ps at the fast corner. Trial 2
+gave the touched nets a non-default rule of three times the minimum spacing on
+Metal2 to Metal5, which keeps the new wires off the clock branches. The spares
+and the touched nets stayed the same. On the flow's extraction, which gave the
+sign-off's +0.040 ns exactly in trial 1:
+
+========  ===========  ===========  ===========
+corner    F0           trial 1      trial 2
+========  ===========  ===========  ===========
+fast      +0.0465 ns   +0.0400 ns   +0.0446 ns
+slow      +0.1647 ns   +0.1436 ns   +0.1585 ns
+========  ===========  ===========  ===========
+
+The worst endpoint is ``fft_sos`` in every column. In trial 2 every endpoint
+still reads a little lower than in F0 (fast: 1.1 ps on average, 5.4 ps at
+most; slow: 3.1 ps on average, 17.6 ps at most on ``fft_data[30]``, where the
+departed neighbour took 9 ps of data delay). That part comes from the rerouted
+beat data nets, which the change cannot keep, and it stays. ``make g0-hold``
+fails on a loss over 20 ps or on any negative slack.
+
+Checks
+------
+
+The layer XOR against F0 (``make g0-xor``) is empty on all 11 non-metal
+layers, Cont included. Metal1 is unchanged too, and Metal2 to Metal5 and Via1
+to Via4 differ, all inside (1,800, 304) to (2,835, 1,177) um. The XOR fails on
+a copy with one cell moved by a site and on a missing file
+(``make g0-xor-probe``). The reach check fails on a report with a net of
+another unit, with the ``fft_sos`` register's data net added, and with
+``beat_data[5]``'s net left out (``make g0-touched-probe``).
+
+The picture ``runs/033-g0-change.png`` shows the change's corner of the layout, from (1,800, 380) to
+(2,900, 1,180) um, with the 42 spares in green: the clears among ``u_diff``
+(red) below the beat data registers (yellow), and the decode beside the
+counter at the bottom.

@@ -9,7 +9,7 @@ timing loop once per frame through a 55.296 MHz front-end clock domain. It is
 one flat block on IHP SG13G2 at 120 MHz with 16 SRAM macros, laid out as a
 4:1 strip of 5,099.52 x 1,281.42 um.
 
-Six revisions ship. A0 is the block as first laid out. B0 is a metal-only
+Seven revisions ship. A0 is the block as first laid out. B0 is a metal-only
 respin of A0's routed database with two changes: the product formed on the DC
 carrier is stored as zero, and the loop filter holds its state in a frame
 without lock. B0 takes 30 spare cells of A0 and changes only metal and via
@@ -22,18 +22,23 @@ group stopped, at 52.6 mW on the workload run against C0's 88.2 mW. F0 is E0
 with the product store in seven 1024x64 SRAMs instead of fourteen 512x64,
 for a chip whose memory plan takes the 1,024-word instance: 9 macros instead
 of 16, E0's function cycle for cycle at the ports, C0's outline and pins.
+G0 is a metal-only respin of F0's routed database, as B0 was of A0's: both
+products that contain the DC carrier are stored as zero, for every pilot
+spacing, where B0 to F0 clear only the one formed on it. G0 takes 42 spare
+cells of F0 and changes only metal and via layers.
 
 ![Routed A0 layout](runs/017-final.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan and
 clocking, C0's outline, D0's speed grade, E0's clock gates, F0's memory map
-and floorplan), `doc/interface.rst` (ports,
+and floorplan, G0's change), `doc/interface.rst` (ports,
 registers, packets, ordering rules and resets), `doc/design_review.rst`
 (review findings and what covers them) and `doc/integration.rst` (what chip
 integration needs, for each revision). `doc/release.rst` lists what release
 1.4 contains and how it was checked. The C0, D0, E0 and F0 layouts are
 pictured in `runs/020-c0-final.png`, `runs/024-d0-final.png`,
-`runs/029-e0-final.png` and `runs/031-f0-final.png`.
+`runs/029-e0-final.png` and `runs/031-f0-final.png`, and G0's change in
+`runs/033-g0-change.png`.
 
 ## Status
 
@@ -176,7 +181,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 | command | what it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, in groups that run side by side: model check, fresh cases, the function checks under sign-off of A0 (bench, coverage, mutants), B0, D0, E0 and F0, the layouts of A0 and C0 to F0 through placement with their region fill, floorplan check, proofs of the placed netlists and early sign-offs of all six, bound assertions of A0, B0, E0 and F0, E0's open-enable proof and the probe of the scan step's gate check, scan shift through E0's and F0's placed chains, F0's short port comparison with E0, and the mutant proofs |
+| `bash scripts/ci.sh` | the test command, in groups that run side by side: model check, fresh cases, the function checks under sign-off of A0 (bench, coverage, mutants), B0, D0, E0, F0 and G0, the layouts of A0 and C0 to F0 through placement with their region fill, floorplan check, proofs of the placed netlists and early sign-offs of all seven, bound assertions of A0, B0, E0, F0 and G0, G0's own run and bench probe, E0's open-enable proof and the probe of the scan step's gate check, scan shift through E0's and F0's placed chains, F0's short port comparison with E0, and the mutant proofs |
 | `make` | synthesis, floorplan, placement, clock tree, routing, ECO and the GDS of A0 in `build/psync/` |
 | `make b0` | the B0 ECO on A0's final database, in `build/psync_b0/` |
 | `make c0` | C0 from B0's netlist to GDS with C0's settings (`flow/settings/c0`), in `build/psync_c0/`; `make c0-STAGE` runs one stage |
@@ -185,12 +190,15 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make bench-e0-bind`, `make e0-bind-probe`, `make e0-open-proof` | E0's bench with a bound property for each new gate, the probe that shows each property failing on an enable that closes a cycle early, and the proof of E0's RTL with its new gates open against the patched RTL |
 | `make f0` | F0 from E0's RTL with `f0/rtl.patch`, synthesized with clock gating, to GDS with C0's, D0's and F0's settings and C0's pins, in `build/psync_f0/`; `make f0-STAGE` runs one stage, `make f0-capture` reads the SRAM capture paths |
 | `make bench-f0-bind`, `make f0-tb-probe`, `make f0-compare`, `make f0-compare-probe` | F0's bench with F0's bank checker and E0's gate properties, the old checker failing on F0, every bench run's port activity on F0's RTL against E0's, and that comparison's probe |
+| `make g0` | the G0 ECO on F0's final database, in `build/psync_g0/`; `make g0-synth` synthesizes G0's RTL for the sign-off's logic checks |
+| `make bench-g0-bind`, `make g0-runs`, `make g0-tb-probe` | G0's bench with its checkers and E0's gate properties, G0's own run at Dx 32, 5 and 6, and F0's bench failing on G0's RTL and G0's on F0's |
+| `make g0-xor`, `make g0-touched-probe`, `make g0-hold`, `make g0-change-timing`, `make g0-pins` | G0's layer XOR against F0, the reach check of the change with its probe, the hold at every `fft_*` input against F0's, the paths through the change, and the abstract against F0's |
 | `make e0-mutant-proofs`, `make f0-mutant-proofs`, `make e0-survivor-probes`, `make f0-survivor-probes` | the survivor proofs on E0's and F0's RTL and each other survivor run against the level's bench and properties |
 | `make idle-shares`, `python3 scripts/power_report.py` | the workload's idle cycles by unit, and a sign-off power folder (or two, compared) split by unit and kind |
-| `make signoff` | A0 to F0 from the RTL to GDS, the whole sign-off of each, and beside them every own check of the six (logs and exit codes in `build/signoff/steps/`); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make views` | hand-off views of A0 to F0 (GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC of each mode) in `build/views/`; `make d0-pins`, `make e0-pins` and `make f0-pins` compare D0's, E0's and F0's abstracts with C0's |
+| `make signoff` | A0 to G0 from the RTL to GDS, the whole sign-off of each, and beside them every own check of the seven (logs and exit codes in `build/signoff/steps/`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | hand-off views of A0 to G0 (GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC of each mode) in `build/views/`; `make d0-pins`, `make e0-pins` and `make f0-pins` compare D0's, E0's and F0's abstracts with C0's, `make g0-pins` G0's with F0's |
 | `make timing` | routed timing as the sign-off extracts it, by mode and corner |
-| `make equiv-final`, `make equiv-final-b0`, `make c0-equiv`, `make d0-equiv`, `make e0-equiv`, `make f0-equiv` | complete equivalence proofs of the final netlists against their RTL |
+| `make equiv-final`, `make equiv-final-b0`, `make c0-equiv`, `make d0-equiv`, `make e0-equiv`, `make f0-equiv`, `make g0-equiv` | complete equivalence proofs of the final netlists against their RTL |
 | `make b0-xor` | layer XOR of B0's GDS against A0's |
 | `make check` | the floorplan and scan check on the placed layout |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the reference model |
