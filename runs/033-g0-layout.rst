@@ -85,7 +85,41 @@ a copy with one cell moved by a site and on a missing file
 another unit, with the ``fft_sos`` register's data net added, and with
 ``beat_data[5]``'s net left out (``make g0-touched-probe``).
 
-The picture ``runs/033-g0-change.png`` shows the change's corner of the layout, from (1,800, 380) to
-(2,900, 1,180) um, with the 42 spares in green: the clears among ``u_diff``
-(red) below the beat data registers (yellow), and the decode beside the
-counter at the bottom.
+The picture ``runs/033-g0-change.png`` shows the change's corner of the
+layout, from (1,800, 380) to (2,900, 1,180) um, with the 42 spares in green:
+the clears among ``u_diff`` (red) below the beat data registers (yellow), and
+the decode beside the counter at the bottom.
+
+Kit's extra DRC rules on F0
+---------------------------
+
+F0's final layout (GDS digest ``4e783bb5...``) went once more through the
+sign-off's DRC check without the release bars, which applies the kit's extra
+rules, in a folder of its own:
+
+::
+
+  signoff run signoff/psync_f0.toml --only drc -j 4 --out build/signoff/f0_drc_k5
+
+All nine decks ran to their end, and the check passed (862 KLayout rules, 3 of
+3 items) in 5,310 s. Deck ``extra0``, which had not finished in run 032, took
+77 minutes (09:03 to 10:20 on the machine's clock), part of it beside G0's
+ECO and sign-off runs.
+
+=======  =====================================
+deck     markers
+=======  =====================================
+wells    1,038 (NW.b1, inside the SRAM macros)
+front    0
+back     0
+extra0   0
+extra1   0
+extra2   0
+extra3   0
+extra4   0
+extra5   0
+=======  =====================================
+
+The wells markers lie inside the SRAMs, which the check treats as the kit's
+black boxes and does not count, as in runs 028 and 032. The check did not
+need more patience than its default.

@@ -113,10 +113,14 @@ psync_g0,cell_area_um2,1.04745e+06
 psync_g0,core_area_um2,5.2596e+06
 psync_g0,die_area_um2,5.30486e+06
 psync_g0,e0_power_mw,52.2068
+psync_g0,excepted_endpoints,15604
+psync_g0,exceptions,9
 psync_g0,hold_slack_ns,0.04457
+psync_g0,max_delays_ns,8.333
 psync_g0,period_ns,8.333
 psync_g0,power_mw,52.2068
 psync_g0,search_cycles_six_passes,40755.8
 psync_g0,setup_slack_ns,0.512807
 psync_g0,synth_cells,51905
+psync_g0,timed_endpoints,56018
 psync_g0,wire_length_um,5.58244e+06
