@@ -173,7 +173,7 @@ SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl
 	f0-xcheck-netlist f0-tm2 f0-equiv f0-pins f0-compare f0-compare-probe \
 	e0-mutant-proofs e0-survivor-probes f0-mutant-proofs f0-survivor-probes mutant-proofs-gate-probe \
 	g0-floorplan g0-bind g0-runs g0-tb-probe g0-loop-limits g0-scan g0-scan-gates g0-xcheck-rtl g0-xcheck-netlist \
-	g0-tm2 g0-equiv g0-xor g0-xor-probe g0-touched-probe g0-spares g0-pins
+	g0-tm2 g0-equiv g0-xor g0-xor-probe g0-touched-probe g0-spares g0-pins g0-mutant-proofs g0-survivor-probes
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -319,6 +319,8 @@ signoff-checks:
 	$(STEP) g0-touched-probe $(MAKE) --no-print-directory g0-touched-probe
 	$(STEP) g0-spares $(MAKE) --no-print-directory g0-spares-check
 	$(STEP) g0-pins $(MAKE) --no-print-directory g0-pins
+	$(STEP) g0-mutant-proofs $(MAKE) --no-print-directory g0-mutant-proofs
+	$(STEP) g0-survivor-probes $(MAKE) --no-print-directory g0-survivor-probes
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES) final)) $(BUILD)/place_global.odb $(BUILD)/logs $(BUILD)/reports

@@ -107,3 +107,11 @@ endef
 g0-tb-probe: g0-sources
 	$(call g0_tb_probe,f0_bench,$(F0_SRC)/tb,$(F0_BENCH_BIND),$(G0_JSON),0)
 	$(call g0_tb_probe,f0_rtl,$(G0_SRC)/tb,$(G0_BIND),$(F0_JSON),1)
+
+# F0's survivor proofs on G0's RTL, and each survivor of G0's draw run against G0's bench
+.PHONY: g0-mutant-proofs g0-survivor-probes
+g0-mutant-proofs: $(G0_SRC)/.rtl
+	$(MUTANT_PROOFS) --rtl-dir $(G0_SRC)/rtl --out build/formal/mutants_g0
+
+g0-survivor-probes: b0-sources e0-sources f0-sources g0-sources
+	$(SURVIVOR_PROBES) --level g0 --out build/formal/survivor_probes

@@ -371,6 +371,9 @@ def write_job(name, folder, free_test_mode, depth, rtl_dir=None, extra_edits=())
         if not path.is_file():
             raise SystemExit(f"{name}: {path} is missing")
     check = CHECKS[name].replace("  `CHECK_RESET\n", reset)
+    # G0's front end gives its cleared beat data on an output of its own
+    if any(path.name == "psync_fft_rx.sv" and "beat_data_out" in path.read_text() for path in sources):
+        check = check.replace("    .beat_data, .search_start", "    .beat_data_out (beat_data), .search_start")
     gated = gated_units(sources)
     if gated:
         check = connect_scan_enable(name, check, gated)

@@ -24,6 +24,12 @@ LEVELS = {
         "bind": ["build/psync_f0/src/tb/psync_bind.sv", "build/psync_f0/src/tb/psync_bind_b0.sv",
                  "e0/psync_bind_e0.sv"],
     },
+    "g0": {
+        "rtl": "build/psync_g0/src/rtl",
+        "design": "g0/design.json",
+        "bind": ["build/psync_g0/src/tb/psync_bind.sv", "build/psync_g0/src/tb/psync_bind_b0.sv",
+                 "e0/psync_bind_e0.sv"],
+    },
 }
 
 LOOP_LIMITS_RUN = "+test=loop_limits +loop_steps=280 +loop_return=290"
@@ -40,11 +46,11 @@ LANE_FAULT = [
 ]
 
 PROBES = {
-    # E0 and F0 survivor 28: a positive acc_i reaches abs_i without bit 21 in
+    # E0, F0 and G0 survivor 28: a positive acc_i reaches abs_i without bit 21 in
     # lane 20. No lane sum reaches 2^21 (at most 9,216 pairs of at most 127), so
     # it is listed.
     "lane20_abs_i": {
-        "levels": ["e0", "f0"],
+        "levels": ["e0", "f0", "g0"],
         "equivalent": True,
         "edits": LANE_FAULT + [
             ("psync_lane.sv", "  assign abs_i = acc_i[23] ? 24'(-acc_i) : acc_i;\n",
@@ -61,19 +67,19 @@ PROBES = {
         ],
         "message": r"E0 lane gen_lane\[12\]\.u_lane: magnitude",
     },
-    # E0 and F0 survivor 31: the TABLE0 strobe without take_value
+    # E0, F0 and G0 survivor 31: the TABLE0 strobe without take_value
     "cfg_table0": {
-        "levels": ["e0", "f0"],
+        "levels": ["e0", "f0", "g0"],
         "edits": [
             ("psync_cfg.sv", "  assign write_table[0]  = take_value & (packet_address == ADDR_TABLE0) & table_valid;\n",
              "  assign write_table[0]  = 1'b1 & (packet_address == ADDR_TABLE0) & table_valid;\n"),
         ],
         "message": r"E0 cfg u_cfg: register 0x08 written",
     },
-    # E0 and F0 survivor 6: bit 16 of the negative limit inverted in the timing
+    # E0, F0 and G0 survivor 6: bit 16 of the negative limit inverted in the timing
     # integrator only, which the long loop run reaches
     "loop_time_limit": {
-        "levels": ["e0", "f0"],
+        "levels": ["e0", "f0", "g0"],
         "edits": [
             ("psync_loop.sv",
              "  assign time_integral_next = frame_int_t ? saturate(26'(time_integral) + 26'(time_error >>> frame_ki_t)) : time_integral;\n",
