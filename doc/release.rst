@@ -1,19 +1,19 @@
-PSYNC release 1.4
+PSYNC release 1.5
 =================
 
-Release 1.4 is the commit whose figures the README gives. It hands over six
-revisions of the block. A0 to E0 are release 1.3's layouts, rebuilt unchanged
-from a clean checkout. F0 is new: E0's function with the product store in
-seven 1024x64 SRAMs, in C0's outline and pins, at 52.1 mW on the workload
-run. One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone built
-all six and signed off A0 to E0 with the release bars (run 032). F0's whole
-sign-off, the run's last step, had not finished when this commit was made.
+Release 1.5 is the commit whose figures the README gives. It hands over seven
+revisions of the block. A0 to F0 are release 1.4's layouts, rebuilt unchanged
+from a clean checkout. G0 is new: a metal-only respin of F0's routed
+database that stores both products that contain the DC carrier as zero, in
+42 of F0's spare cells, with only metal and via layers changed. One ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone built all seven and
+signed them off (run 034).
 
-Release 1.3 handed over A0 to E0 (run 030), whose clean run stopped on a full
-disk. Release 1.4 adds F0, runs the one-command release run to the end,
-proves or covers the mutant survivors of E0 and F0, and runs CI's steps side
-by side (PSYNC design review, Reading of release 1.3 and Review of revision
-F0).
+Release 1.4 handed over A0 to F0 (run 032), with F0's whole sign-off still
+running when it was made. Release 1.5 adds G0, signs off F0 in the release
+run, runs the kit's extra DRC rules on F0 to their end, and names the cause
+of F0's thin input hold (PSYNC design review, Reading of release 1.4 and
+Review of revision G0).
 
 Contents
 --------
@@ -28,11 +28,13 @@ E0 RTL, gate properties        ``e0/rtl.patch`` on the patched RTL, ``e0/psync_b
 F0 RTL and bench               ``f0/rtl.patch`` on E0's RTL, ``f0/tb.patch`` on B0's bench
                                (the bank checker only), the port monitor and comparison
                                ``f0/port_monitor.sv``, ``scripts/port_compare.py``
+G0 RTL and bench               ``g0/rtl.patch`` on F0's RTL, ``g0/tb.patch`` on F0's bench,
+                               G0's own run ``g0/psync_tb_g0.svh``
 testbench                      ``tb/``, held as released; runs in ``design.json``,
-                               ``eco/design.json``, ``d0/design.json``, ``e0/design.json``
-                               and ``f0/design.json``
+                               ``eco/design.json``, ``d0/design.json``, ``e0/design.json``,
+                               ``f0/design.json`` and ``g0/design.json``
 reference model and cases      ``model/``, ``tests/cases/`` (generated)
-formal proofs of survivors     ``tests/formal/mutant_proofs.py`` (A0, E0 and F0),
+formal proofs of survivors     ``tests/formal/mutant_proofs.py`` (A0, E0, F0 and G0),
                                bench probes ``tests/formal/survivor_probes.py``
 constraints                    ``constraints/psync.sdc``, func and shift modes, the core
                                period from each level's mode table
@@ -40,12 +42,13 @@ synthesis, equivalence         ``tools/``
 layout flow                    ``flow/``, driven by the Makefile; A0's settings in
                                ``flow/settings``, each later level's changes in
                                ``flow/settings/c0``, ``d0`` and ``f0``
-B0 ECO stage                   ``flow/b0.mk``, ``flow/b0_eco.tcl``
+B0 and G0 ECO stages           ``flow/b0.mk``, ``flow/b0_eco.tcl``, ``flow/g0.mk``,
+                               ``flow/g0_eco.tcl``, shared edits in ``flow/eco_edit.tcl``
 C0 to F0 layouts               ``flow/c0.mk``, ``flow/d0.mk``, ``flow/e0.mk``, ``flow/f0.mk``
-spares used by B0              ``eco/spares_used.rst`` (generated)
+spares used by B0 and G0       ``eco/spares_used.rst``, ``g0/spares_used.rst`` (generated)
 sign-off configuration         ``signoff/``, one file for each revision, the 120 MHz modes
                                in ``signoff/psync_modes.toml``, the memories of A0 to E0 in
-                               ``signoff/psync_macros.toml`` and F0's in
+                               ``signoff/psync_macros.toml`` and F0's and G0's in
                                ``signoff/psync_f0_macros.toml``
 documents                      specification, interface, design review, integration notes
 run records                    ``runs/``
@@ -53,9 +56,11 @@ run records                    ``runs/``
 
 F0 changes one file of the held bench's B0 patch on a copy of its own:
 ``f0/tb.patch`` rewrites B0's bank checker (``tb/psync_bind_b0.sv``) to
-1,024 x bank + ``addr[9:0]`` over seven banks, because B0's checker computes
-the word as 512 x bank + ``addr[8:0]`` and would check the wrong words and
-never see the DC word on F0. Nothing else of the bench changes, and A0 to E0
+1,024 x bank + ``addr[9:0]`` over seven banks. G0's patch, on a copy of F0's
+bench, makes the store and bank checkers expect both DC products as zero,
+checks the product below DC at its word and slot, restores both products in
+the ``b0`` run's A0 reference, points the runs at G0's expected files, and
+adds G0's own run behind a define that only ``make g0-runs`` sets. A0 to E0
 run the bench as released.
 
 What make builds and hands over
@@ -63,14 +68,14 @@ What make builds and hands over
 
 ``make signoff`` writes the layouts to ``build/psync/`` (A0),
 ``build/psync_b0/`` (B0), ``build/psync_c0/`` (C0), ``build/psync_d0/`` (D0),
-``build/psync_e0/`` (E0) and ``build/psync_f0/`` (F0): ``final.gds``,
-``final.def``, ``final.odb`` and ``final.v`` in each. The sign-off reports go
-to ``build/signoff/`` in a folder for each revision (``report.json`` with
-every figure), and the own checks' logs and exit codes to
-``build/signoff/steps/``. The equivalence reports of the final netlists lie
-beside each layout, and B0's layer XOR report in
-``build/psync_b0/reports/layer_xor.rpt``. ``make views`` writes the views of
-the six revisions to ``build/views/a0/`` to ``f0/``, as the integration notes
+``build/psync_e0/`` (E0), ``build/psync_f0/`` (F0) and ``build/psync_g0/``
+(G0): ``final.gds``, ``final.def``, ``final.odb`` and ``final.v`` in each. The
+sign-off reports go to ``build/signoff/`` in a folder for each revision
+(``report.json`` with every figure), and the own checks' logs and exit codes
+to ``build/signoff/steps/``. The equivalence reports of the final netlists
+lie beside each layout, and B0's and G0's layer XOR reports in their
+``reports/layer_xor.rpt``. ``make views`` writes the views of the seven
+revisions to ``build/views/a0/`` to ``g0/``, as the integration notes
 describe. No built file is committed.
 
 How it was checked

@@ -90,6 +90,64 @@ layout, from (1,800, 380) to (2,900, 1,180) um, with the 42 spares in green:
 the clears among ``u_diff`` (red) below the beat data registers (yellow), and
 the decode beside the counter at the bottom.
 
+Paths through the change
+------------------------
+
+``make g0-change-timing`` reads the worst paths through the ``g0_*`` nets on
+the sign-off's parasitics. The setup paths start at the beat counter and run
+through the decode, the repeaters and a select into a late operand register.
+
+======  ======  ==========  ==========
+mode    corner  setup       hold
+======  ======  ==========  ==========
+func    slow    +1.440 ns   +1.108 ns
+func    typ     +4.255 ns   +0.638 ns
+func    fast    +5.757 ns   +0.381 ns
+shift   slow    +33.107 ns  +1.108 ns
+shift   typ     +35.922 ns  +0.638 ns
+shift   fast    +37.424 ns  +0.381 ns
+======  ======  ==========  ==========
+
+Hold at every ``fft_*`` endpoint against F0's (``make g0-hold``, on the
+sign-off's parasitics of F0's recorded run 031 and of G0's whole sign-off
+below): all 50 endpoints read lower, by 1.1 ps on average and
+5.4 ps at most at the fast corner and by 3.1 ps on average and 17.6 ps at
+most at the slow one. The worst stays ``fft_sos`` at +0.0446 ns (fast) and
++0.1585 ns (slow).
+
+Sign-off
+--------
+
+G0's first whole sign-off with the release bars (``signoff run
+signoff/psync_g0.toml --release``) passed 30 checks and failed the record
+check alone: runs/signoff.csv had no row yet for four timing-constraint
+figures. A recorded run of the checks that hold record figures
+(``--record --only bench,size,placement,routing,power,slack,goals``) and one
+of ``exceptions,constrained,sdc`` wrote G0's rows. From that sign-off:
+
+::
+
+  slack      setup/func/slow 0.51281 ns, hold/func/fast 0.04457 ns (fft_sos)
+  frozen     17 of 17 items passed; frozen.except allows 114 changes (Metal1 to Metal3)
+  goals      cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; nets_rerouted = 114
+  power      52.21 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  ir         0.069167 % (VDD), 0.063417 % (VSS)
+  lvs        compared 244174 instances, 67141 nets and 245 ports
+  coverage   lines 99.729 %, branches 98.319 %
+  mutants    all 90 % (27 of 30), control 85 % (17 of 20)
+  rtl        6555 of 6794 registers' next states proved, 0 differences in 64 random runs
+
+The survivors are those of F0's draw (6, 28 and 31 of all, 94, 97 and 103 of
+control). F0's four survivor proofs pass on G0's RTL (``make
+g0-mutant-proofs``), and the three bench probes fail as they must on G0's
+bench (``make g0-survivor-probes``). The complete proof of G0's final netlist
+against G0's RTL closed all 2,638 compare points (``make g0-equiv``). Every
+chain of the final netlist shifts, the four-state check passes on G0's RTL and
+netlist, all 102 clock gates keep their test enable on ``scan_en``, the
+floorplan, scan and spare rules pass on the final layout, and TopMetal2
+spacing passes. ``make g0-pins`` finds G0's abstract equal to F0's (245 pins,
+406 shapes), and G0's views pass their checks.
+
 Kit's extra DRC rules on F0
 ---------------------------
 

@@ -42,70 +42,66 @@ pictured in `runs/020-c0-final.png`, `runs/024-d0-final.png`,
 
 ## Status
 
-A0 to E0 are **signed off**, each by a whole release sign-off in run 032,
-and this commit is **release 1.4**, with one gap: F0's whole release sign-off
-in that run had not finished when this commit was made. Run 032 cloned commit
-b6ce1d3 into an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`.
-In 3 h 24 min it built A0 to F0 from the RTL, A0 to E0 identical to release
-1.3's layouts (equal DEF files and GDS digests) and F0 identical to run 031's,
-gave SIGNOFF PASS for A0, B0, C0, D0 and E0 with the release bars, and
-passed all 68 of its own checks, F0's among them. Its build folder came to
-24 GB by then. F0's sign-off started last and was still running. Every check
-of F0's whole sign-off has passed on this layout in `--only` runs (runs 031
-and 032), but F0 is signed off only when one whole run passes. A0's RTL is
-frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
-`eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well and F0's that with
-`f0/rtl.patch` too, and every final netlist is proved equal to its RTL.
+A0 to G0 are **signed off**, each by a whole release sign-off in run 034,
+and this commit is **release 1.5**. Run 034 cloned commit 6207bbe into an
+empty folder and ran `make signoff SIGNOFF_FLAGS=--release` on this
+machine's 15 cores with no other long job beside it. RUN034_SUMMARY A0's RTL
+is frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
+`eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, F0's that with
+`f0/rtl.patch` too and G0's that with `g0/rtl.patch`, and every final
+netlist is proved equal to its RTL.
 
-Release 1.4 adds F0, covers the mutant survivors of E0 and F0 by proofs,
-properties and bench probes, runs CI's steps side by side (671 s on a clean
-clone), and runs the kit's extra DRC rules once on F0's layout (run 032).
+Release 1.5 adds G0, signs off F0 in one whole run, runs the kit's extra DRC
+rules on F0 to their end (run 033) and names the cause of F0's thin input
+hold (run 031). G0's survivor proofs and probes joined `make signoff` after
+run 034's commit and were run on their own (run 033).
 
-| target | specification | A0 | B0 | C0 | D0 | E0 | F0 |
-|---|---|---|---|---|---|---|---|
-| core clock, setup | A0, B0, C0, E0, F0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.134 ns (func), +1.525 ns (shift) | +0.134 ns (func), +1.524 ns (shift) | +0.308 ns (func), +0.952 ns (shift) | +0.081 ns (func), +2.383 ns (shift) | +0.157 ns (func), +2.168 ns (shift) | +0.512 ns (func), +0.806 ns (shift) |
-| hold | met at slow and fast | +0.253 ns (slow), +0.087 ns (fast) | +0.253 ns (slow), +0.087 ns (fast) | +0.221 ns (slow), +0.075 ns (fast) | +0.222 ns (slow), +0.065 ns (fast) | +0.232 ns (slow), +0.089 ns (fast) | +0.165 ns (slow), +0.046 ns (fast) |
-| scan enable in shift | timed at 25 MHz with a 10 ns budget | 8,986 enable pins and 16 chain outputs timed; worst hold +0.664 ns (fast) | same, +0.665 ns | 8,976 enable pins; +0.182 ns | 8,976 enable pins; +0.135 ns | 9,070 enable pins (116 of them clock gates); +0.150 ns | 7,884 enable pins (102 of them clock gates); +0.246 ns |
-| clocks | built trees | latency 2.04 ns, skew 0.246 ns, port skew 0.062 ns, clock slew 68 ps | latency 2.04 ns, skew 0.246 ns, port skew 0.059 ns, clock slew 68 ps; same tree as A0 | latency 1.78 ns, skew 0.237 ns, port skew 0.102 ns, clock slew 56 ps | latency 1.93 ns, skew 0.289 ns, port skew 0.159 ns, clock slew 68 ps | latency 2.08 ns, skew 0.271 ns, port skew 0.163 ns, clock slew 58 ps | latency 2.23 ns, skew 0.271 ns, port skew 0.147 ns, clock slew 55 ps |
-| SRAM clocks | clocked early only | every SRAM 0.38 ns (slow) and 0.17 ns (fast) before the earliest flop | same tree | every SRAM 0.26 ns (slow) and 0.11 ns (fast) before the earliest flop | every SRAM 0.27 ns (slow) and 0.08 ns (fast) before the earliest flop | every SRAM 0.57 ns (slow) and 0.23 ns (fast) before the earliest flop | every SRAM 0.63 ns (slow) and 0.27 ns (fast) before the earliest flop |
-| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,112 placed | no cell added, removed, resized or moved | 53,642 synthesized cells; 70,416 placed | 53,716 synthesized cells (51,350 logic); 71,014 placed | 53,704 synthesized cells (51,258 logic); 71,263 placed | 51,718 synthesized cells (9 SRAMs); 66,512 placed |
-| search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | same | same | same (418 us at 130 MHz) | same | same |
-| outline, utilization | A0: 52% at RTL freeze, frozen. C0 to F0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7% | same outline | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8% | C0's outline and pins (245 pins equal), 64.7% | C0's outline and pins (245 pins equal), 64.9% | C0's outline; C0's 243 signal pins and supply straps on the pitch equal, band straps over its own macros; 58.1% |
-| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.49% of the cell area, farthest cell 68.9 um, full clusters 0.32% of the lane band's rows (spine 0.13%, east 0.05%) | 30 spares used (`eco/spares_used.rst`) | 2.01%, farthest cell 70.2 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 1.99%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 2.17%, farthest cell 70.9 um, full clusters 0.38% of the lane band's rows, densest |
-| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.6% | fullest lane region 48.2%, spine 24.8%, east 18.1% |
-| static IR drop | 3% per rail | 0.090% (VDD), 0.084% (VSS) | 0.090% (VDD) | 0.087% (worst rail) | 0.115% (worst rail) | 0.112% (worst rail) | 0.069% (worst rail) |
-| power | E0, F0: at most 70.5 mW | 87.5 mW on the workload run | 87.5 mW on the workload run | 88.2 mW on the workload run | 94.1 mW on the workload run | 52.6 mW on the workload run (goal at most 70.5 mW) | 52.1 mW on the workload run (goal at most 70.5 mW) |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (84 nets rerouted) | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean; kit's extra rules: 0 markers (run 028) | 0 markers, LVS clean (sign-off `--only` runs, run 032); kit's extra rules: 7 of 8 decks without a marker outside the SRAMs, the eighth still running (run 032) |
-| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins); with the new gates open, E0's RTL equals the patched RTL (13,331 points) | complete against F0's RTL, 2,638 of 2,638 points (213 of them clock-gate pins); port activity equal to E0's in all 12 bench runs |
-| layer XOR against A0 | empty on every non-metal layer | | empty on all 11 non-metal layers, Cont included; only Metal2 to Metal5 and Via1 to Via4 differ | | |  |   |
-| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures | B0's bench on E0's RTL: lines 99.7%, branches 98.3%; mutants 86.7% all, 85.0% control; a bound property for each of the 63 new gates | B0's bench with F0's bank checker on F0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control |
+| target | specification | A0 | B0 | C0 | D0 | E0 | F0 | G0 |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup | A0, B0, C0, E0, F0, G0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.134 ns (func), +1.525 ns (shift) | +0.134 ns (func), +1.524 ns (shift) | +0.308 ns (func), +0.952 ns (shift) | +0.081 ns (func), +2.383 ns (shift) | +0.157 ns (func), +2.168 ns (shift) | +0.512 ns (func), +0.806 ns (shift) | +0.513 ns (func), +0.805 ns (shift) |
+| hold | met at slow and fast | +0.253 ns (slow), +0.087 ns (fast) | +0.253 ns (slow), +0.087 ns (fast) | +0.221 ns (slow), +0.075 ns (fast) | +0.222 ns (slow), +0.065 ns (fast) | +0.232 ns (slow), +0.089 ns (fast) | +0.165 ns (slow), +0.046 ns (fast) | +0.159 ns (slow), +0.045 ns (fast); every `fft_*` input within 6 ps of F0's at fast |
+| scan enable in shift | timed at 25 MHz with a 10 ns budget | 8,986 enable pins and 16 chain outputs timed; worst hold +0.664 ns (fast) | same, +0.665 ns | 8,976 enable pins; +0.182 ns | 8,976 enable pins; +0.135 ns | 9,070 enable pins (116 of them clock gates); +0.150 ns | 7,884 enable pins (102 of them clock gates); +0.246 ns | F0's 7,884 enable pins, `scan_en` not rerouted; +0.247 ns |
+| clocks | built trees | latency 2.04 ns, skew 0.246 ns, port skew 0.062 ns, clock slew 68 ps | latency 2.04 ns, skew 0.246 ns, port skew 0.059 ns, clock slew 68 ps; same tree as A0 | latency 1.78 ns, skew 0.237 ns, port skew 0.102 ns, clock slew 56 ps | latency 1.93 ns, skew 0.289 ns, port skew 0.159 ns, clock slew 68 ps | latency 2.08 ns, skew 0.271 ns, port skew 0.163 ns, clock slew 58 ps | latency 2.23 ns, skew 0.271 ns, port skew 0.147 ns, clock slew 55 ps | F0's tree, unchanged (frozen check); port skew 0.147 ns, clock slew 55 ps |
+| SRAM clocks | clocked early only | every SRAM 0.38 ns (slow) and 0.17 ns (fast) before the earliest flop | same tree | every SRAM 0.26 ns (slow) and 0.11 ns (fast) before the earliest flop | every SRAM 0.27 ns (slow) and 0.08 ns (fast) before the earliest flop | every SRAM 0.57 ns (slow) and 0.23 ns (fast) before the earliest flop | every SRAM 0.63 ns (slow) and 0.27 ns (fast) before the earliest flop | F0's tree |
+| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,112 placed | no cell added, removed, resized or moved | 53,642 synthesized cells; 70,416 placed | 53,716 synthesized cells (51,350 logic); 71,014 placed | 53,704 synthesized cells (51,258 logic); 71,263 placed | 51,718 synthesized cells (9 SRAMs); 66,512 placed | no cell added, removed, resized or moved; G0's RTL synthesizes to 51,905 cells for the logic checks |
+| search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | same | same | same (418 us at 130 MHz) | same | same | same |
+| outline, utilization | A0: 52% at RTL freeze, frozen. C0 to G0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7% | same outline | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8% | C0's outline and pins (245 pins equal), 64.7% | C0's outline and pins (245 pins equal), 64.9% | C0's outline; C0's 243 signal pins and supply straps on the pitch equal, band straps over its own macros; 58.1% | F0's outline, 245 pins and 406 shapes equal (`make g0-pins`) |
+| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.49% of the cell area, farthest cell 68.9 um, full clusters 0.32% of the lane band's rows (spine 0.13%, east 0.05%) | 30 spares used (`eco/spares_used.rst`) | 2.01%, farthest cell 70.2 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 1.99%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 2.17%, farthest cell 70.9 um, full clusters 0.38% of the lane band's rows, densest | 42 spares used (`g0/spares_used.rst`) |
+| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.6% | fullest lane region 48.2%, spine 24.8%, east 18.1% | same placement |
+| static IR drop | 3% per rail | 0.090% (VDD), 0.084% (VSS) | 0.090% (VDD) | 0.087% (worst rail) | 0.115% (worst rail) | 0.112% (worst rail) | 0.069% (worst rail) | 0.069% (worst rail) |
+| power | E0, F0, G0: at most 70.5 mW | 87.5 mW on the workload run | 87.5 mW on the workload run | 88.2 mW on the workload run | 94.1 mW on the workload run | 52.6 mW on the workload run (goal at most 70.5 mW) | 52.1 mW on the workload run (goal at most 70.5 mW) | 52.2 mW on the workload run (goal at most 70.5 mW) |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (84 nets rerouted) | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean; kit's extra rules: 0 markers (run 028) | 0 markers, LVS clean; kit's extra rules: no marker outside the SRAMs in any of the nine decks (run 033) | 0 markers, LVS clean; frozen check 17 of 17 (114 nets rerouted) |
+| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins); with the new gates open, E0's RTL equals the patched RTL (13,331 points) | complete against F0's RTL, 2,638 of 2,638 points (213 of them clock-gate pins); port activity equal to E0's in all 12 bench runs | complete against G0's RTL, 2,638 of 2,638 points; the touched nets checked to be the change's alone |
+| layer XOR against A0 (G0: against F0) | empty on every non-metal layer | | empty on all 11 non-metal layers, Cont included; only Metal2 to Metal5 and Via1 to Via4 differ | | |  |   | against F0: empty on all 11 non-metal layers, Cont and Metal1 included; Via1 to Via4 and Metal2 to Metal5 differ |
+| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures | B0's bench on E0's RTL: lines 99.7%, branches 98.3%; mutants 86.7% all, 85.0% control; a bound property for each of the 63 new gates | B0's bench with F0's bank checker on F0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control | G0's bench on G0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control; G0's own run at Dx 32, 5 and 6 |
 
 The figures of A0 to D0 are those of run 026 (`runs/026-release.rst`,
-release 1.2) and E0's those of run 030 (`runs/030-release.rst`, release 1.3).
-Run 032 rebuilt all five layouts unchanged and signed them off again with the
-release bars; its record compares the figures. The scan-enable figures of A0
-to D0 come from run 025 and D0's release sign-off. F0's figures are those of
-the sign-off's `--only` runs on the layout of run 031 (trial 6), which run 032
-rebuilt unchanged from commit b6ce1d3, whose tree differs from this commit's
-only in documents and run records. The scan-enable figures of E0 and F0 count the endpoints that
-`scan_en` reaches in the shift timing at the fast corner. `runs/signoff.csv`
-holds A0's and B0's figures from run 017, C0's from run 021, D0's from run
-024, with the timing figures recorded again under the corrected shift mode,
-E0's from run 029 and F0's from run 031, each a recorded run. The spare and
-region figures come from the floorplan and region-fill steps, the SRAM clock
-figures from the clock steps, and the layer XOR from B0's step of run 026.
+release 1.2), E0's those of run 030 (`runs/030-release.rst`, release 1.3) and
+F0's those of run 031, the layout that runs 032 and 034 rebuilt unchanged.
+G0's are those of its whole sign-off in run 033 on the layout that run 034
+rebuilt. Run 034's record compares every revision's figures with these. The
+scan-enable figures of A0 to D0 come from run 025 and D0's release sign-off,
+and those of E0 to G0 count the endpoints that `scan_en` reaches in the shift
+timing at the fast corner. `runs/signoff.csv` holds A0's and B0's figures
+from run 017, C0's from run 021, D0's from run 024, with the timing figures
+recorded again under the corrected shift mode, E0's from run 029, F0's from
+run 031 and G0's from run 033, each a recorded run. The spare and region
+figures come from the floorplan and region-fill steps, the SRAM clock figures
+from the clock steps, and the layer XOR figures from B0's step of run 026 and
+G0's of run 033.
 
 ### Handed over
 
 `make signoff` puts each revision's GDS and final netlist in
 `build/psync/` (A0), `build/psync_b0/` (B0), `build/psync_c0/` (C0),
-`build/psync_d0/` (D0), `build/psync_e0/` (E0) and `build/psync_f0/` (F0),
-as `final.gds` and `final.v`. The complete equivalence results lie beside
-each layout (`tools/README.rst` names the targets), and the sign-off reports
-in `build/signoff/psync/`, `psync_b0/`, `psync_c0/`, `psync_d0/`, `psync_e0/`
-and `psync_f0/`. `make views` builds the hand-off views of all six (GDS, LEF,
-Liberty of the functional and shift modes at three corners, netlist, SPEF,
-SDC of each mode), which the integration notes describe.
+`build/psync_d0/` (D0), `build/psync_e0/` (E0), `build/psync_f0/` (F0) and
+`build/psync_g0/` (G0), as `final.gds` and `final.v`. The complete
+equivalence results lie beside each layout (`tools/README.rst` names the
+targets), and the sign-off reports in `build/signoff/psync/`, `psync_b0/`,
+`psync_c0/`, `psync_d0/`, `psync_e0/`, `psync_f0/` and `psync_g0/`.
+`make views` builds the hand-off views of all seven (GDS, LEF, Liberty of the
+functional and shift modes at three corners, netlist, SPEF, SDC of each
+mode), which the integration notes describe.
 
 ### Open
 
@@ -134,25 +130,40 @@ SDC of each mode), which the integration notes describe.
   at 2.01%, E0 at 1.99% and F0 at 2.17%.
 - Mutants survive the sign-off's mutant runs: three in A0 to D0 (27 of 30
   all, 17 of 20 control), four and three on E0's RTL (26 of 30, 17 of 20)
-  and three and three on F0's (27 of 30, 17 of 20). The held testbench can
-  gain no run, so each is covered otherwise (run 031). The four formal
-  survivor proofs of `tests/formal/mutant_proofs.py` pass on A0's, E0's and
-  F0's RTL with `scan_en` and `test_mode` held low, two properties in E0's
+  and three and three on F0's and on G0's (27 of 30, 17 of 20, the same
+  mutants). The held testbench can gain no run, so each is covered otherwise
+  (runs 031 and 033). The four formal survivor proofs of
+  `tests/formal/mutant_proofs.py` pass on A0's, E0's, F0's and G0's RTL with
+  `scan_en` and `test_mode` held low, two properties in E0's
   assertion file catch the table-write decode and the stuck magnitude bit,
   and the long loop run of `make signoff` catches the integrator limit.
   Survivor 28 (lane 20 `acc_i[21]` stuck at 0 while the sum is positive) is
   listed: a lane sum stays below 2^21 by the specification's bound, which is
   reasoning, not a proof. The properties are checked in simulation only.
 - Sign-off's own rtl check still rests some points on random cycles (A0, B0
-  and D0 103, C0 104 of 31,153, E0 245 of 28,297, F0 140 of 25,669); the
-  project's complete proofs of all six final netlists stand beside it.
+  and D0 103, C0 104 of 31,153, E0 245 of 28,297, F0 140 of 25,669, G0 239
+  registers of 6,794); the project's complete proofs of all seven final
+  netlists stand beside it.
 - F0's hold margin at the fast corner is +0.046 ns, on the `fft_sos` input
-  port into `u_fft_rx`, against E0's +0.089 ns. Its band straps over the
-  SRAMs' VDD! pins follow its own macros, so its VDD pin shapes equal C0's
-  only on the 60 um strap pitch (`make f0-pins` compares them there and
-  lists the others). F0's port activity equals E0's in the 12 runs of the
-  bench's list at one seed. The long loop-limit run and the scan and reset
-  benches are not compared.
+  port into `u_fft_rx`, against E0's +0.089 ns. Its data path is 0.091 ns
+  shorter than E0's: E0's repair put a delay cell on it and F0's did not, and
+  F0's register stands 180 um from its pin instead of 338 um (run 031). G0
+  inherits it and reads +0.045 ns, since the coupling of its new wires moved
+  every `fft_*` input's hold by up to 5 ps at fast and 18 ps at slow (run
+  033). F0's band straps over the SRAMs' VDD! pins follow its own macros, so
+  its VDD pin shapes equal C0's only on the 60 um strap pitch (`make f0-pins`
+  compares them there and lists the others). F0's port activity equals E0's
+  in the 12 runs of the bench's list at one seed. The long loop-limit run and
+  the scan and reset benches are not compared.
+- G0's ECO keeps the `fft_*` input nets and the start-of-symbol register's
+  data input and output untouched. That register's scan data input hangs on
+  `beat_data[13]`, whose loads the change moves, so that net is rerouted; it
+  is timed in shift only.
+- G0's bench runs Dx 3, 5, 6, 8 and 32, which reach all four slots of the
+  product below DC. Other Dx values and a restart while the beat counter
+  reads 8,192 are not run. G0's own run is switched on by a define that the
+  simulator must see across files, and it runs on the RTL only; the held runs
+  go on the netlists in the sign-off.
 - The router's own pin access on a floorplan with its grid found access
   points for every macro pin even where the fault that stopped C0's first
   routing was rebuilt, so F0's channels rest on C0's offsets against the strap
@@ -160,10 +171,9 @@ SDC of each mode), which the integration notes describe.
 - The IR drop is fed at every TopMetal1 pin of the block, so it shows the
   block's grid only (integration notes). DRC density rules were not run, and
   release runs leave out the kit's extra DRC rules for a block of this size.
-  They were run once on D0's and E0's layouts (run 028) and earlier on C0's
-  (run 021), with no marker. On F0's layout (run 032) seven of their eight
-  decks had finished without a marker outside the SRAMs at landing, and the
-  eighth (`extra0`) was still running.
+  They were run once on D0's and E0's layouts (run 028), earlier on C0's (run
+  021) and on F0's (run 033, all nine decks to their end in 5,310 s), with no
+  marker outside the SRAMs. G0's layout did not go through them.
 - The scan enable's change between shift and capture is timed statically
   only; no simulation exercises it at speed. `test_mode` stays held in both
   modes, so the models carry no arc on it.
