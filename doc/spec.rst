@@ -921,8 +921,11 @@ The counter's registers stand about 600 um south of the beat data register,
 near ``u_diff``'s index logic, so the decode is built there and only its
 output travels north. Each clear takes the nearest free MUX2 to its bit's
 register and loads, and the spine's small clusters hold one MUX2 each, so the
-clears reach out to 412 um. The paths through them keep over 5 ns of slack.
-The ECO stage takes no spare that has another net's wire over a pin on Metal2
+clears reach out to 412 um. The worst path through the change, from the
+counter through the decode and a select into a late operand register, keeps
++1.440 ns of setup at the slow corner (run 033). The change's wires keep three
+times the minimum spacing on Metal2 to Metal5, to hold their coupling off the
+clock branches of the ``fft_*`` input registers. The ECO stage takes no spare that has another net's wire over a pin on Metal2
 or below, so that no neighbour is freed for the router. It never frees the
 ``fft_*`` input nets or the start-of-symbol register's data input and output,
 because F0's thinnest hold (+0.046 ns at fast) is the ``fft_sos`` input into
