@@ -81,43 +81,41 @@ describe. No built file is committed.
 How it was checked
 ------------------
 
-Run 032 cloned the repository into an empty folder beside the project's
-locked files, linked an empty build folder and ran ``make signoff
-SIGNOFF_FLAGS=--release``, after the old build folders of earlier sessions
-had been removed. That built A0 from the RTL to GDS, synthesized the patched
-RTL, ran the B0 ECO on A0's final database, laid C0 out from the patched
-netlist, D0 from the patched RTL synthesized at 7.692 ns, E0 from its gated
-RTL and F0 from its own, with every layout equal to the one signed off or
-recorded before. A0's to E0's whole sign-offs passed with the release bars,
-and all 68 own checks passed. F0's whole sign-off started last and was still
-running 3 h 24 min into the run, when this commit was made. Every check of
-it had passed on the same layout in ``--only`` runs (runs 031 and 032). Its
-record is ``runs/032-release.rst``.
+Run 034 cloned the repository at commit 6207bbe into an empty folder beside
+the project's locked files, linked an empty build folder and ran ``make
+signoff SIGNOFF_FLAGS=--release`` on the machine's 15 cores. It built all
+seven layouts, A0 to F0 equal to release 1.4's and G0 equal to run 033's
+(DEF files and GDS digests), gave SIGNOFF PASS for A0 to F0 with the release
+bars, and passed all 84 own checks. G0's whole sign-off, the run's last
+step, started 3 h 52 min in and was still running when this commit was made.
+G0's own whole sign-off with the release bars (run 033) passed every check but
+the record check, whose rows were then written. Its record is
+``runs/034-release.rst``.
 
-CI (``bash scripts/ci.sh``) runs the function checks of A0, B0, D0, E0 and
-F0, E0's gate properties and open-enable proof, F0's bound checks and its
-short port comparison with E0, the layouts of A0 and C0 to F0 through
-placement, the placed netlists' proofs, the early sign-offs of all six and
-scan shift through E0's and F0's placed chains at every landing. Its steps run
-side by side, and a clean clone took 671 s (run 032).
+CI (``bash scripts/ci.sh``) runs the function checks of A0, B0, D0, E0, F0
+and G0, E0's gate properties and open-enable proof, the bound checks of F0
+and G0, G0's own run and bench probe, F0's short port comparison with E0, the
+layouts of A0 and C0 to F0 through placement, the placed netlists' proofs,
+the early sign-offs of all seven and scan shift through E0's and F0's placed
+chains. A clean clone of commit 99ee49f passed its 37 steps in 998 s, run at
+the lowest priority beside the release run's sign-offs.
 
 Not run for this release
 ------------------------
 
+* G0's whole release sign-off in one run: it was running when this commit
+  was made.
 * The sign-off's DRC density rules, and the stricter antenna deck of the
   sign-off notes. Release runs leave out the kit's extra DRC rules for a
-  block of this size. They were run once, outside the release runs, on D0's
-  and E0's layouts (run 028), and earlier on C0's (run 021) and on A0's and
-  B0's (run 017). On F0's layout (run 032) seven of their eight decks had
-  finished without a marker outside the SRAMs when this commit was made.
+  block of this size. They were run on F0's layout to their end (run 033),
+  and earlier on D0's and E0's (run 028), C0's (run 021) and A0's and B0's
+  (run 017), but not on G0's.
 * A simulation of the scan enable's change between shift and capture at
   speed. Only static timing covers it.
 * E0's bound gate properties run on the RTL only, in the bench's traffic,
-  with ``scan_en`` low, on E0 and F0. They are no formal proof, and they do
-  not run on the netlists, which the complete equivalence proofs tie to the
-  RTL.
+  with ``scan_en`` low, on E0, F0 and G0.
 * F0's port comparison with E0 covers the 12 runs of the bench's list at one
-  seed, sampled at every clock edge. The long loop-limit run and the scan and
-  reset benches are not compared.
-* F0's whole release sign-off in one run: it was running when this commit
-  was made.
+  seed. The long loop-limit run and the scan and reset benches are not
+  compared.
+* G0's bench at Dx values other than 3, 5, 6, 8 and 32, and a restart while
+  the beat counter reads 8,192.

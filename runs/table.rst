@@ -48,13 +48,14 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 031   F0 trial 6, sign-off timing  +0.512     0.00       +0.165/+0.046  0          0          3,054,518 um2 (58%)
 032   release 1.4, clean, A0-E0    +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 033   G0 ECO, whole sign-off       +0.513     0.00       +0.159/+0.045  --         0          3,054,518 um2 (58%)
+034   release 1.5, clean, A0-F0    +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
 is over C0's own core. Run 029's row is E0's layout (trial 2), over C0's core;
 its record gives trial 1's figures. Run 031 gives F0's layout (trial 6) over C0's core, and run 033
 G0's, the metal-only respin of it, from G0's whole sign-off. Run 032's row is A0's
-release sign-off in the clean run; its record gives the other revisions', which
+release sign-off in the clean run, as is run 034's; its record gives the other revisions', which
 equal release 1.3's, and F0's sign-off was still running when it was written. Run 030's row is E0's release sign-off;
 its clean run stopped on a full disk after A0's, whose figures equal run 026's. Run 023 times C0's release layout with D0's period,
 and runs 024 to 026 give sign-off's figures; run 024's row is D0's release

@@ -42,10 +42,22 @@ pictured in `runs/020-c0-final.png`, `runs/024-d0-final.png`,
 
 ## Status
 
-A0 to G0 are **signed off**, each by a whole release sign-off in run 034,
-and this commit is **release 1.5**. Run 034 cloned commit 6207bbe into an
-empty folder and ran `make signoff SIGNOFF_FLAGS=--release` on this
-machine's 15 cores with no other long job beside it. RUN034_SUMMARY A0's RTL
+A0 to F0 are **signed off**, each by a whole release sign-off in run 034,
+and this commit is **release 1.5**, with one gap: G0's whole release
+sign-off in that run had not finished when this commit was made. Run 034
+cloned commit 6207bbe into an empty folder and ran `make signoff
+SIGNOFF_FLAGS=--release` on this machine's 15 cores with no other long job
+beside it (CI ran once at the lowest priority during D0's and E0's
+sign-offs). It built all seven levels from the RTL in about 26 minutes, A0 to
+F0 identical to release 1.4's layouts and G0 identical to run 033's (equal
+DEF files and GDS digests), gave SIGNOFF PASS for A0 to F0 with the release
+bars, and passed all 84 of its own checks, G0's among them. G0's sign-off
+started last, 3 h 52 min into the run, and was still running. The build
+folder held 27 GB by then. G0's own whole
+sign-off with the release bars (run 033) passed every check but the record
+check, which failed only because G0's rows were not yet written; they were
+recorded in two partial runs afterwards. G0 is signed off only when one whole
+run passes. A0's RTL
 is frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
 `eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, F0's that with
 `f0/rtl.patch` too and G0's that with `g0/rtl.patch`, and every final
