@@ -71,6 +71,9 @@ module psync_cdc (
   assign transfer_pending = waiting | request | acknowledge_core;
 
   // front-end side
+  // The acknowledge rises one clk_fe cycle after fe_corr_valid, at the edge where the
+  // front end takes the pulse, so a front-end reset clears both or neither. A reset
+  // after that edge but before the core sees the acknowledge sends the words again.
   psync_sync2 u_request_sync (
     .clk   (clk_fe),
     .rst_n (rst_fe_n),
@@ -85,9 +88,9 @@ module psync_cdc (
       fe_freq_corr  <= '0;
       fe_time_corr  <= '0;
     end else begin
-      acknowledge   <= request_fe;
-      fe_corr_valid <= request_fe & ~acknowledge;
-      if (request_fe & ~acknowledge) begin
+      acknowledge   <= request_fe & (fe_corr_valid | acknowledge);
+      fe_corr_valid <= request_fe & ~acknowledge & ~fe_corr_valid;
+      if (request_fe & ~acknowledge & ~fe_corr_valid) begin
         fe_freq_corr <= hold_freq;
         fe_time_corr <= hold_time;
       end

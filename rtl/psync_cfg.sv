@@ -334,22 +334,31 @@ module psync_cfg #(
   end
 
   // Loaded and changed bits. A new packet's first word wins over the last
-  // word of an older one, and a load wins over an arming in the same cycle.
+  // word of an older one. Every payload word marks its table changed, and an
+  // arming clears the mark of words before its bs_valid only. frame_arm comes
+  // two cycles after bs_valid, so the words of those two cycles are kept.
   for (genvar index = 0; index < 2; index++) begin : g_loaded
+    logic       word_taken;
+    logic [1:0] words_before_arm;
+
+    assign word_taken = take_payload & (packet_address[0] == 1'(index));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         table_loaded[index] <= 1'b0;
         dirty[index]        <= 1'b0;
+        words_before_arm    <= '0;
       end else begin
         if (load_first & (packet_address[0] == 1'(index))) begin
           table_loaded[index] <= 1'b0;
         end else if (load_last & (load_table == 1'(index))) begin
           table_loaded[index] <= 1'b1;
         end
-        if (load_first & (packet_address[0] == 1'(index))) begin
+        words_before_arm <= {words_before_arm[0], word_taken};
+        if (word_taken) begin
           dirty[index] <= 1'b1;
         end else if (frame_arm) begin
-          dirty[index] <= 1'b0;
+          dirty[index] <= |words_before_arm;
         end
       end
     end
