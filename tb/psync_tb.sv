@@ -201,6 +201,7 @@ module psync_tb;
   int     search_starts_seen;
   int     search_time_checks;
   int     search_margin_max;
+  longint load_header_cycle;
   longint load_second_cycle;
   longint load_done_cycle;
   bit     filler_on;
@@ -227,6 +228,22 @@ module psync_tb;
   bit          fe_valid_last;
   int          fe_pulses;
   int          fe_delivered;
+
+  // A pulse counts as taken at the clk_fe edge after its sample, and only if
+  // rst_fe_n is still high there. A front-end reset that falls within two
+  // clk_core cycles of that edge (before the core can have seen the
+  // acknowledge) allows the same words once more after the release.
+  bit          fe_sample_pulse;
+  bit          fe_sample_repeat;
+  pair_t       fe_sample_pair;
+  bit          fe_taken_valid;
+  realtime     fe_taken_time;
+  pair_t       fe_taken_pair;
+  bit          fe_repeat_ok;
+  pair_t       fe_repeat_pair;
+  int          fe_repeats;
+  int          fe_cut_pulses;
+  realtime     fe_reset_fall;
 
   // configuration replies
   typedef struct {
@@ -527,6 +544,7 @@ module psync_tb;
     pair.may_lose = 1'b0;
     pair.deadline = core_cycle + 60;
     fe_queue.push_back(pair);
+    fe_repeat_ok = 1'b0;
   endfunction
 
   function automatic void check_reply_port();
@@ -593,7 +611,7 @@ module psync_tb;
       matched = 1'b0;
       while (fe_queue.size() > 0 && !matched) begin
         if (fe_queue[0].f == fe_freq_corr && fe_queue[0].t == fe_time_corr) begin
-          void'(fe_queue.pop_front());
+          fe_sample_pair = fe_queue.pop_front();
           matched = 1'b1;
         end else if (fe_queue[0].may_lose) begin
           void'(fe_queue.pop_front());
@@ -601,9 +619,20 @@ module psync_tb;
           break;
         end
       end
-      if (matched) fe_delivered++;
-      else fail($sformatf("fe_corr_valid with words %0d %0d that no waiting update holds",
-                          $signed(fe_freq_corr), $signed(fe_time_corr)));
+      if (matched) begin
+        fe_delivered++;
+        fe_sample_pulse = 1'b1;
+      end else if (fe_repeat_ok && fe_repeat_pair.f == fe_freq_corr
+                   && fe_repeat_pair.t == fe_time_corr) begin
+        fe_repeats++;
+        fe_repeat_ok = 1'b0;
+        fe_sample_pulse  = 1'b1;
+        fe_sample_repeat = 1'b1;
+        fe_sample_pair   = fe_repeat_pair;
+      end else begin
+        fail($sformatf("fe_corr_valid with words %0d %0d that no waiting update holds",
+                       $signed(fe_freq_corr), $signed(fe_time_corr)));
+      end
       fe_shown_f = fe_freq_corr;
       fe_shown_t = fe_time_corr;
     end else if (fe_freq_corr != fe_shown_f || fe_time_corr != fe_shown_t) begin
@@ -611,6 +640,47 @@ module psync_tb;
     end
     fe_valid_last = fe_corr_valid;
   endfunction
+
+  // The edge after the sample takes the pulse, unless the front-end reset has
+  // fallen in between: then the words are still owed.
+  always @(posedge clk_fe) begin
+    if (fe_sample_pulse) begin
+      if (rst_fe_n) begin
+        fe_taken_valid = 1'b1;
+        fe_taken_time  = $realtime;
+        fe_taken_pair  = fe_sample_pair;
+      end else if (fe_sample_repeat) begin
+        fe_repeats--;
+        fe_repeat_ok = 1'b1;
+        fe_pulses--;
+      end else begin
+        fe_queue.push_front(fe_sample_pair);
+        fe_delivered--;
+        fe_pulses--;
+        fe_cut_pulses++;
+      end
+    end
+    fe_sample_pulse  = 1'b0;
+    fe_sample_repeat = 1'b0;
+  end
+
+  always @(negedge rst_fe_n) begin
+    fe_reset_fall = $realtime;
+    if (fe_taken_valid && $realtime - fe_taken_time < 2.0 * core_period) begin
+      fe_repeat_ok   = 1'b1;
+      fe_repeat_pair = fe_taken_pair;
+    end
+  end
+
+  // words still owed to clk_fe get the length of a front-end reset added to
+  // their time limit
+  always @(posedge rst_fe_n) begin
+    int extra;
+    if (core_period > 0.0) begin
+      extra = int'(($realtime - fe_reset_fall) / core_period) + 2;
+      foreach (fe_queue[i]) fe_queue[i].deadline += extra;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // reset of each domain, and what the bench expects from it
@@ -794,6 +864,7 @@ module psync_tb;
   // table load packet
   task automatic table_load(int table_index, int content, int gap = 0);
     cfg_send(header(3, table_index), 1'b1);
+    load_header_cycle = core_cycle;
     for (int w = 0; w < TABLE_WORDS; w++) begin
       cfg_send(table_image[content][w], 1'b0, WORD_TABLE, table_index);
       if (w == 0) table_loaded[table_index] = 1'b0;
@@ -1215,6 +1286,7 @@ module psync_tb;
     search_starts_seen = 0;
     search_time_checks = 0;
     search_margin_max = -1000000;
+    load_header_cycle = 0;
     load_second_cycle = 0;
     load_done_cycle = 0;
     filler_on = 1'b0;
@@ -1224,6 +1296,14 @@ module psync_tb;
     fe_valid_last = 1'b0;
     fe_pulses = 0;
     fe_delivered = 0;
+    fe_sample_pulse = 1'b0;
+    fe_sample_repeat = 1'b0;
+    fe_taken_valid = 1'b0;
+    fe_taken_time = 0;
+    fe_repeat_ok = 1'b0;
+    fe_repeats = 0;
+    fe_cut_pulses = 0;
+    fe_reset_fall = 0;
     tickets = 0;
     replies_done = 0;
     case_aligned = 1'b0;

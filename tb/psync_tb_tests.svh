@@ -409,8 +409,43 @@
   // -------------------------------------------------------------------------
   // frame rules with small structures
 
+  // A frame of Z1 (table 0) or Z2 (table 1) armed while a load packet into
+  // table_index has its header taken d cycles after the bs_valid (before it
+  // for d < 0) and its payload words back to back, with the symbol streamed
+  // from 6 cycles after the arming. The table keeps its content, so later
+  // frames see the same.
+  task automatic load_at_arming(string name, int table_index, int d, bit searched,
+                                int armed = 0);
+    longint bs_cycle;
+    int lead;
+    lead = d < 0 ? -d : 0;
+    fork
+      begin
+        core_cycles(lead);
+        if (searched) arm_reference(name, armed ? CODE_Z2 : CODE_Z1);
+        else arm_skipped(name, armed ? CODE_Z2 : CODE_Z1);
+        bs_cycle = core_cycle;
+        core_cycles(6);
+        stream(0, BEATS - 1, 1'b1);
+      end
+      begin
+        core_cycles(lead + d);
+        table_load(table_index, table_index ? CONTENT_Z2 : CONTENT_Z1);
+      end
+    join
+    check(load_header_cycle - bs_cycle == d && load_done_cycle - bs_cycle == d + TABLE_WORDS,
+          $sformatf("%s: header and last word taken %0d and %0d cycles after bs_valid", name,
+                    load_header_cycle - bs_cycle, load_done_cycle - bs_cycle));
+    if (searched) begin
+      wait_frame_end(name);
+      check_frame_registers(name);
+    end else begin
+      check_skip(name, 2);
+    end
+  endtask
+
   task automatic test_frames();
-    cycle_limit = 260000;
+    cycle_limit = 700000;
     set_structures_small();
     table_load(0, CONTENT_Z1);
     table_load(1, CONTENT_Z2);
@@ -520,6 +555,24 @@
     join
     check_skip("load over the search start", 2);
 
+    // load packets around the arming bs_valid
+    load_symbol("a_0");
+    for (int d = -3; d <= 3; d++)
+      load_at_arming($sformatf("load header at bs_valid %0d", d), 0, d, 1'b0);
+    for (int d = -3; d <= 3; d++)
+      load_at_arming($sformatf("load header into the other table at bs_valid %0d", d), 1, d,
+                     1'b1);
+    // the last payload word in the cycle before bs_valid, in its cycle and in
+    // the next, with no word after it
+    for (int d = -1; d <= 1; d++)
+      load_at_arming($sformatf("last load word at bs_valid %0d", d), 0, d - TABLE_WORDS, d < 0);
+    // the same edges on table 1, armed on it
+    load_symbol("b_p16");
+    load_at_arming("table 1: load header at bs_valid 0", 1, 0, 1'b0, 1);
+    for (int d = -1; d <= 1; d++)
+      load_at_arming($sformatf("table 1: last load word at bs_valid %0d", d), 1, d - TABLE_WORDS,
+                     d < 0, 1);
+
     // restart, no lock one above the peak
     load_symbol("a_p95");
     reg_write(REG_THRESHOLD, predict(CODE_Z1).peak + 1);
@@ -590,7 +643,7 @@
 
   task automatic test_resets();
     int delivered;
-    cycle_limit = 200000;
+    cycle_limit = 900000;
     restore_small();
 
     load_symbol("a_0");
@@ -688,6 +741,10 @@
     table_load(1, CONTENT_Z3);
     load_symbol("b_m61");
     small_frame("after resets", CODE_Z3);
+
+    // front-end reset in every phase of a correction transfer, on empty symbols
+    for (int beat = 0; beat < BEATS; beat++) psync_tb_pkg::symbol[beat] = 48'd0;
+    fe_reset_sweep();
   endtask
 
   // -------------------------------------------------------------------------
@@ -695,12 +752,12 @@
 
   // On an empty symbol every magnitude is 0, so o* is o_min and theta is the
   // sum of the angle table. Each index then gives other correction words.
-  task automatic sweep_frame(int index);
+  task automatic sweep_frame(int index, bit reload = 1'b1);
     reg_write(REG_TABLE0, TABLE_Z1);
     reg_write(REG_TGAIN0, 32'(900 + 131 * index));
     reg_write(REG_RANGE, {20'd0, 4'd1, 8'(-96 + 2 * index)});
     reg_write(REG_THRESHOLD, 32'd0);
-    table_load(0, CONTENT_Z1);
+    if (reload) table_load(0, CONTENT_Z1);
     arm_reference($sformatf("transfer sweep %0d", index), CODE_Z1);
     core_cycles(6);
     stream(0, last_needed_beat(3) + 40, 1'b1);
@@ -769,6 +826,88 @@
     wait (timing_seen == seen + 1);
     core_cycles(100);
     check(fe_delivered == last + 1, "transfer after the sweep not delivered");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // front-end reset in every phase of a correction transfer
+
+  // Front-end reset of the minimum length, 3 clk_fe cycles, its fall stepped
+  // from the res_timing_valid sample over the whole transfer, to past the
+  // point where the acknowledge reaches the core. Each update must reach the
+  // front end, before the reset or after its release. A second pulse of the
+  // same words is allowed only after a reset that fell within two clk_core
+  // cycles of the edge that took the first (the monitor's rule). The frames
+  // lock (threshold 0), so revisions that hold the loop without lock step too.
+  task automatic fe_reset_sweep();
+    real step, length, fall, pulse_at, window;
+    realtime start_time;
+    int seen, pulses, delivered, repeats, cuts, early, steps, index;
+    int before_f, before_t;
+    longint start;
+    string outcome;
+    logic [23:0] new_f, new_t;
+    if (!$value$plusargs("fe_step_ns=%f", step)) step = 3.0;
+    length = 3.0 * fe_period;
+    outcome = "";
+
+    // a whole transfer without reset, to place the sweep
+    seen = timing_seen;
+    sweep_frame(2, 1'b0);
+    wait (timing_seen == seen + 1);
+    start_time = $realtime;
+    start  = core_cycle;
+    pulses = fe_pulses;
+    while (fe_pulses == pulses && core_cycle - start < 200) @(fe_sampled);
+    pulse_at = $realtime - start_time;
+    window = pulse_at + fe_period + 3.0 * core_period;
+    steps = int'(window / step) + 1;
+    $display("fe reset sweep: pulse sampled %0.1f ns after res_timing_valid, falls 0 to %0.1f ns in steps of %0.1f ns, %0.1f ns long",
+             pulse_at, (steps - 1) * step, step, length);
+    core_cycles(100);
+
+    for (int k = 0; k < steps; k++) begin
+      index = 3 + k % 32;
+      before_f = loop_y_f;
+      before_t = loop_y_t;
+      seen = timing_seen;
+      sweep_frame(index, 1'b0);
+      wait (timing_seen == seen + 1);
+      start_time = $realtime;
+      new_f = loop_y_f[23:0];
+      new_t = loop_y_t[23:0];
+      check(loop_y_f != before_f && loop_y_t != before_t, "fe sweep words equal to the previous ones");
+      pulses    = fe_pulses;
+      delivered = fe_delivered;
+      repeats   = fe_repeats;
+      cuts      = fe_cut_pulses;
+      fall = k * step;
+      #(fall * 1ns);
+      rst_fe_n = 1'b0;
+      // no pulse in reset, and a pulse cut by the fall is undone at its edge
+      #(length * 1ns);
+      early = fe_delivered - delivered;
+      rst_fe_n = 1'b1;
+      core_cycles(120);
+      outcome = {outcome, fe_repeats > repeats ? "R" : fe_cut_pulses > cuts ? "C"
+                          : early > 0 ? "B" : fe_delivered > delivered ? "A" : "L"};
+      check(fe_delivered == delivered + 1,
+            $sformatf("fe reset %0.1f ns after res_timing_valid: update %0d %0d delivered %0d times",
+                      fall, $signed(new_f), $signed(new_t), fe_delivered - delivered));
+      check(fe_repeats - repeats <= 1 && (fe_repeats == repeats || early == 1),
+            $sformatf("fe reset %0.1f ns after res_timing_valid: %0d repeats, %0d taken before it",
+                      fall, fe_repeats - repeats, early));
+      if (fe_delivered == delivered + 1)
+        check(early == 1 && fe_repeats == repeats ? fe_shown_f == 24'd0 && fe_shown_t == 24'd0
+                                                  : fe_shown_f == new_f && fe_shown_t == new_t,
+              $sformatf("fe reset %0.1f ns after res_timing_valid: fe words %0d %0d, update %0d %0d",
+                        fall, $signed(fe_shown_f), $signed(fe_shown_t), $signed(new_f),
+                        $signed(new_t)));
+      status_quiet($sformatf("STATUS after a fe reset %0.1f ns after res_timing_valid", fall));
+    end
+
+    // B taken before the reset, A after the release, C cut at its edge and sent
+    // after the release, R before and again after, L lost
+    $display("fe reset sweep from 0 ns: %s", outcome);
   endtask
 
   // -------------------------------------------------------------------------
