@@ -20,7 +20,7 @@ or does not pass yet, the row says so.
    * - R1
      - high
      - The lane-count rule picks the count nearest 32,000 cells, which may be
-       24 lanes, and 8 passes of about 6,920 words (55,360 cycles) then miss a
+       24 lanes, and 8 passes of about 6,918 words (55,344 cycles) then miss a
        flat 42,000-cycle bound.
      - The requirement gives 42,000 cycles at 32 lanes and scales the passes as
        192/LANES, so the bound is held per pass: search_cycles x 6 /
@@ -781,3 +781,59 @@ to 32. It gave the rows G5 to G9.
        start-of-symbol register's data input or output is among its touched
        nets. Hold at every ``fft_*`` endpoint is compared with F0's.
      - the stage's check (``make g0-touched-probe``); ``make g0-hold``
+
+Reading at the ports of release 1.5
+-----------------------------------
+
+A reading of release 1.5 with the ports as the only view, which drove them as
+the interface description allows and checked them against it, gave the rows
+P1 to P3. P1 and P2 are faults in RTL that every revision shares, so every
+revision was laid out again (run 035).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A front-end reset at its minimum length that falls about 60 to 85 ns
+       after ``res_timing_valid`` loses the correction transfer. The
+       acknowledge rose at the clk_fe edge that raised ``fe_corr_valid``, so
+       the core could see it and drop the request before the front end took
+       the pulse, which the reset then cleared. From B0 on a frame without
+       lock sends no update, so the front end can run on zero corrections for
+       several frames.
+     - The acknowledge rises one clk_fe cycle after ``fe_corr_valid``, so a
+       reset clears both or neither. A reset after the pulse is taken but
+       before the core sees the acknowledge sends the words once more, as
+       the interface description now states.
+     - the front-end reset sweep of ``+test=resets`` (42 steps of 3 ns; 5
+       updates lost on the RTL before the change)
+   * - P2
+     - high
+     - A load into the armed frame's table whose header is taken from three
+       cycles before ``bs_valid`` to its cycle, with its words back to back,
+       did not skip the frame. Only the first payload word marked the table,
+       and the arming two cycles after ``bs_valid`` cleared that mark again,
+       so the frame was searched on a table changed since it was armed (R15).
+     - Every payload word marks its table, and the arming keeps the marks of
+       the words taken in the cycle of ``bs_valid`` and the next.
+     - the load sweep of ``+test=frames`` (headers at ``bs_valid`` - 3 to
+       + 3 into both tables, and last words at - 1, 0 and + 1, on table 0
+       and on table 1)
+   * - P3
+     - medium
+     - Five statements of the specification and the interface description
+       were false against the design (the window of a pass with P = 0, two
+       search-time figures, ``cfg_in_ready`` for a load into the searched
+       table, and the CORDIC error), and fourteen behaviours at the ports
+       were left open, among them reserved bits, STATUS writes, several
+       latencies and the cycles of the ordering rules.
+     - Each is stated where a reader looks for it, with its figure checked
+       against the RTL.
+     - reading only; these document changes added no test

@@ -38,9 +38,10 @@ A frame is handled in five steps:
 5. The loop filter updates the corrections, and the new correction words are
    sent to the front-end clock domain.
 
-A frame whose structure code matches no table, or whose table is not fully
-loaded when its search would start, is *skipped*: nothing is searched,
-``res_lock`` is cleared and the status register records the reason.
+A frame whose structure code matches no table, or whose table, when its
+search would start, is not fully loaded or has been changed by a load since
+the frame's ``bs_valid``, is *skipped*: nothing is searched, ``res_lock`` is
+cleared and the status register records the reason.
 
 Carrier stream
 --------------
@@ -130,8 +131,11 @@ the last read of the one before. At 32 lanes and the largest structure
 (NoC = 27,649, Dx = 3, P = 9,216) with the default range every o_p is a
 multiple of 4, so every pass reads 6,920 words and six passes take 41,520 read
 cycles. Ranges whose o_p is not a multiple of 4 can need one more word a pass.
-A structure with P = 0 (NoC - 1 < Dx) has an empty window; its passes read the
-first word alone, every C is 0, o* is o_min and the frame locks only if T is 0.
+A structure with P = 0 (NoC - 1 < Dx) takes the same formula with
+s_{P-1} = s_0 - Dx, and each of its passes reads
+max(1, w_last(p) - w_first(p) + 1) words. At 24 lanes with the default range
+a pass of NoC 3 reads six words at Dx 3 and one from Dx 23 up. Every C is then
+0, o* is o_min and the frame locks only if T is 0.
 
 Each lane sees every word of the pass and accumulates
 
@@ -170,8 +174,12 @@ enough not to overflow (26 bits for x and y):
 3. theta is z read as a signed 16-bit number.
 
 Note that C(o*) = 0 gives theta = 18,182, not 0, since every iteration then
-takes the y >= 0 branch. The error of this integer CORDIC against atan2 reaches
-about 3.7 LSB of the 16-bit angle; the model and the RTL agree bit for bit.
+takes the y >= 0 branch. The error of this integer CORDIC against atan2
+depends on M(o*). It stays within about 3.8 LSB of the 16-bit angle for M(o*)
+of 65,536 (the default threshold) and above, and grows below that, to about
+8 LSB at 10,000, 55 at 1,000 and 515 at 100 (the worst over all integer
+points of each magnitude from there up, found by running the steps above).
+The model and the RTL agree bit for bit.
 
 The angle table is A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 3, 1, 1, 0 (round(atan(2^-i) 65,536 / 2 pi)). The fine timing, in quarter
@@ -248,8 +256,9 @@ the last stored word (word 7,167, bin 30,719 + Dx) is written about 1,000 beats
 before the end of the symbol, the search starts before the last carrier arrives
 when the FFT streams without gaps. At 32 lanes and the largest structure the
 passes would take 41,520 cycles and the pipeline 11 more. At the chosen 24
-lanes eight passes take 55,360 read cycles, and the workload run measures
-54,341 cycles from the last carrier, 40,756 when normalized to six passes.
+lanes eight passes of 6,918 words take 55,344 read cycles, and the workload
+run measures 54,341 cycles from the last carrier, 40,756 when normalized to
+six passes.
 
 Clocks, resets and modes
 ------------------------
@@ -272,7 +281,10 @@ The correction words cross to clk_fe by a four-phase request and acknowledge,
 each through a two-flop synchronizer. The core-side holding register has no
 reset, so a core reset in the middle of a transfer cannot change the word that
 clk_fe is about to capture. Only the request, the acknowledge and their state
-are reset.
+are reset. The front end raises the acknowledge one clk_fe cycle after
+``fe_corr_valid``, at the edge that takes the pulse and the words, so a
+front-end reset cuts both or neither. What follows for the words is given in
+the interface description (Correction handshake and Resets).
 
 In shift mode both clocks run at 25 MHz. Every flop is a scan flop
 (``sg13g2_sdfrbpq_1``), stitched into 15 core chains balanced by length and one
