@@ -56,25 +56,62 @@ close $listing
 puts "g0: [dict size $protected] nets protected"
 
 # The beat data register's loads, outside its scan path, move to the clears. Each must
-# belong to the differential stage: its cells, or a cell that repair renamed which feeds
-# only that stage.
+# belong to the differential stage: its cells, or cells that repair added or renamed which
+# feed only that stage, up to four levels deep. Hold repair also puts buffers on the scan
+# path, and some carry functional loads as well. A buffer tree that ends only on scan data
+# inputs stays on the register, and behind one that ends on both, the functional loads
+# move one by one, so the scan path never passes a clear.
 proc beat_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "SCD"} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [scan_only $inst]} continue
+    if {[is_buffer $inst] && [has_scan $inst]} {
+      lappend loads {*}[beat_loads [pin_net $inst X]]
+      continue
+    }
     lappend loads $iterm
   }
   return $loads
 }
 
-proc feeds_diff_only {inst} {
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+proc buffer_loads {inst} {
+  set net [pin_net $inst X]
+  if {$net eq "NULL"} { return {} }
+  lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }
+}
+
+proc scan_only {inst} {
+  foreach load [buffer_loads $inst] {
+    if {[[$load getMTerm] getName] eq "SCD"} continue
+    if {![is_buffer [$load getInst]] || ![scan_only [$load getInst]]} { return 0 }
+  }
+  return 1
+}
+
+proc has_scan {inst} {
+  foreach load [buffer_loads $inst] {
+    if {[[$load getMTerm] getName] eq "SCD"} { return 1 }
+    if {[is_buffer [$load getInst]] && [has_scan [$load getInst]]} { return 1 }
+  }
+  return 0
+}
+
+proc feeds_diff_only {inst {depth 0}} {
   if {[string match u_diff.* [string map {\\ {}} [$inst getName]]]} { return 1 }
+  if {$depth > 4 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return 0 }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
       if {$load eq $iterm} continue
-      if {![string match u_diff.* [string map {\\ {}} [[$load getInst] getName]]]} { return 0 }
+      if {![feeds_diff_only [$load getInst] [expr {$depth + 1}]]} { return 0 }
     }
   }
   return 1
@@ -255,15 +292,21 @@ check_antennas -report_file $build/reports/g0_antennas.rpt
 
 if {[cell_count] != $start_cells} { error "g0: cell count changed from $start_cells to [cell_count]" }
 
-# touched nets with their drivers, for the check of the change's reach
+# touched nets with their drivers, for the check of the change's reach. A net behind
+# buffers and delay cells is listed with the driver at the head of the chain.
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} { return [net_source [pin_net $inst A]] }
+    return [lindex [split [plain_name [$inst getName]] \$] 0]
+  }
+  return -
+}
 set listing [open $build/reports/g0_touched_nets.txt w]
 foreach name [lsort $touched] {
   set net [[block] findNet $name]
-  set source -
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set source [lindex [split [plain_name [[$iterm getInst] getName]] \$] 0] }
-  }
-  puts $listing "[plain_net $net] $source"
+  puts $listing "[plain_net $net] [net_source $net]"
 }
 close $listing
 puts "g0: [llength $taken] spares, [llength $touched] nets touched"

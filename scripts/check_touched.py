@@ -60,7 +60,7 @@ def main():
 
     for fault in faults:
         print(f"check_touched: {fault}")
-    summary = (f"{len(touched)} nets touched: {classes['required']} register outputs of the change, "
+    summary = (f"{len(touched)} nets touched: {classes['required']} register output nets of the change, "
                f"{classes['new']} new nets, {classes['tie']} spare tie nets; {len(protected)} protected nets")
     if faults:
         sys.exit(f"check_touched: FAIL, {len(faults)} faults; {summary}")
