@@ -138,17 +138,18 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 # scan and spare rules on the routed layout, the bound assertions and the long loop-limit
 # run, the scan shift through every chain, the four-state reset check of the RTL and of
 # the final netlist, TopMetal2 spacing, the complete equivalence proof of the final
-# netlist, for B0 the layer XOR against A0 with its probe, for D0, E0 and F0 their
-# abstracts' pins against C0's, for E0 the open-enable proof and the probes of that
-# proof, of its gate properties and of the scan step's gate check, for F0 the scan step's
-# gate check, the probes of its channel offsets and bank checker, and its port activity
-# against E0's with that comparison's probe, the survivor proofs and probes of E0 and
-# F0, and for G0 its own bench runs and the probe of its bench patch, the layer XOR
-# against F0, the reach check of the change with its probe, the list of spares, the pins
-# against F0's, the input hold against F0's and the paths through the change. The clock
-# arrivals, the input hold and those paths read each sign-off's parasitics, so they
-# follow it. Every step runs and keeps its log in STEP_DIR, and the target fails if any
-# step failed or left no status.
+# netlist, for B0 the layer XOR against A0 with its probe and its sign-off's except list
+# against the touched nets, for D0, E0 and F0 their abstracts' pins against C0's, for E0
+# the open-enable proof and the probes of that proof, of its gate properties and of the
+# scan step's gate check, for F0 the scan step's gate check, the probes of its channel
+# offsets and bank checker, and its port activity against E0's with that comparison's
+# probe, the survivor proofs and probes of E0 and F0, and for G0 its own bench runs and
+# the probe of its bench patch, the layer XOR against F0, the reach check of the change
+# with its probe, the list of spares, the except list of its sign-off, the pins against
+# F0's, the input hold against F0's and the paths through the change. The clock arrivals,
+# the input hold and those paths read each sign-off's parasitics, so they follow it. Every
+# step runs and keeps its log in STEP_DIR, and the target fails if any step failed or left
+# no status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
@@ -164,7 +165,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
 	e0-signoff e0-clocks f0-signoff f0-clocks g0-signoff g0-clocks g0-hold g0-change-timing
 SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
-	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe \
+	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe b0-except \
 	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
 	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins \
 	e0-regions e0-floorplan e0-bind e0-bind-probe e0-open-proof e0-open-proof-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
@@ -173,7 +174,7 @@ SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl
 	f0-xcheck-netlist f0-tm2 f0-equiv f0-pins f0-compare f0-compare-probe \
 	e0-mutant-proofs e0-survivor-probes f0-mutant-proofs f0-survivor-probes mutant-proofs-gate-probe \
 	g0-floorplan g0-bind g0-runs g0-tb-probe g0-loop-limits g0-scan g0-scan-gates g0-xcheck-rtl g0-xcheck-netlist \
-	g0-tm2 g0-equiv g0-xor g0-xor-probe g0-touched-probe g0-spares g0-pins g0-mutant-proofs g0-survivor-probes
+	g0-tm2 g0-equiv g0-xor g0-xor-probe g0-touched-probe g0-spares g0-except g0-pins g0-mutant-proofs g0-survivor-probes
 
 # The loop integrator reaches its limit only after 274 steps, about 8.7 million
 # cycles, so this run stays out of the bench's regular list and gets a longer
@@ -235,6 +236,7 @@ signoff-checks:
 	$(STEP) b0-equiv $(MAKE) --no-print-directory equiv-final-b0
 	$(STEP) b0-xor $(MAKE) --no-print-directory b0-xor
 	$(STEP) b0-xor-probe $(MAKE) --no-print-directory b0-xor-probe
+	$(STEP) b0-except $(MAKE) --no-print-directory b0-except-check
 	$(STEP) c0-regions $(MAKE) --no-print-directory c0-region-fill
 	$(STEP) c0-floorplan env BUILD=$(C0_LAYOUT) CHECK_DEF=$(C0_LAYOUT)/final.def FLOW_SETTINGS=$(C0_SETTINGS) \
 		$(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -318,6 +320,7 @@ signoff-checks:
 	$(STEP) g0-xor-probe $(MAKE) --no-print-directory g0-xor-probe
 	$(STEP) g0-touched-probe $(MAKE) --no-print-directory g0-touched-probe
 	$(STEP) g0-spares $(MAKE) --no-print-directory g0-spares-check
+	$(STEP) g0-except $(MAKE) --no-print-directory g0-except-check
 	$(STEP) g0-pins $(MAKE) --no-print-directory g0-pins
 	$(STEP) g0-mutant-proofs $(MAKE) --no-print-directory g0-mutant-proofs
 	$(STEP) g0-survivor-probes $(MAKE) --no-print-directory g0-survivor-probes

@@ -51,3 +51,12 @@ b0-margin: $(MARGIN_DB)
 b0-spares: eco/spares_used.rst
 eco/spares_used.rst: $(B0_LAYOUT)/final.odb scripts/spares_used.tcl
 	SPARES_DB=$< SPARES_LIST=$@ $(PNR_RUN) scripts/spares_used.tcl 2>&1 | tail -3
+
+# The [frozen] except list of B0's sign-off file against the ECO stage's touched-net
+# report: b0-except writes it, b0-except-check fails on any difference.
+B0_TOUCHED := $(B0_LAYOUT)/reports/b0_touched_nets.txt
+.PHONY: b0-except b0-except-check
+b0-except: $(B0_LAYOUT)/final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py signoff/psync_b0.toml $(B0_TOUCHED) b0_
+b0-except-check: $(B0_LAYOUT)/final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py --check signoff/psync_b0.toml $(B0_TOUCHED) b0_

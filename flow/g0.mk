@@ -131,3 +131,11 @@ g0-change-timing: $(G0_LAYOUT)/final.def scripts/through_slack.tcl
 		grep '^through' $(G0_LAYOUT)/logs/through_$${mode}_$${corner}.log >> $(G0_THROUGH); \
 	done; done
 	cat $(G0_THROUGH)
+
+# The [frozen] except list of G0's sign-off file against the ECO stage's touched-net
+# report, as for B0
+.PHONY: g0-except g0-except-check
+g0-except: $(G0_LAYOUT)/final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py signoff/psync_g0.toml $(G0_TOUCHED) g0_
+g0-except-check: $(G0_LAYOUT)/final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py --check signoff/psync_g0.toml $(G0_TOUCHED) g0_

@@ -11,19 +11,19 @@ gds = "build/psync_b0/final.gds"
 start = "build/psync/final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-# The nets that the ECO stage wrote in reports/b0_touched_nets.txt of the B0 build folder.
+# The nets that the ECO stage wrote in reports/b0_touched_nets.txt of the B0 build folder,
+# copied by scripts/frozen_except.py.
 except = [
-  "b0_*", "_2047_", "_2048_", "_2049_", "_2050_", "_2051_", "_2052_", "_2053_", "_2054_",
-  "_2055_", "_2056_", "_2057_", "_2058_", "_2059_", "_2075_", "_2076_", "_2077_", "_2078_",
-  "_2079_", "_2080_", "_2081_", "_2082_", "_2083_", "_2084_", "_2085_", "_2086_", "_2087_",
-  "_2088_", "_2089_", "_2090_", "_4231_", "net4619", "spare_177_low", "spare_186_low",
+  "b0_*", "_2048_", "_2049_", "_2050_", "_2051_", "_2052_", "_2053_", "_2054_", "_2055_",
+  "_2056_", "_2057_", "_2058_", "_2059_", "_2060_", "_2076_", "_2077_", "_2078_", "_2079_",
+  "_2080_", "_2081_", "_2082_", "_2083_", "_2084_", "_2085_", "_2086_", "_2087_", "_2088_",
+  "_2089_", "_2090_", "_2091_", "net4715", "spare_176_low", "spare_177_low", "spare_178_low",
   "spare_187_low", "spare_188_low", "spare_189_low", "spare_190_low", "spare_195_low",
-  "spare_204_low", "spare_205_low", "spare_206_low", "spare_207_low", "spare_208_low",
-  "spare_216_low", "spare_217_low", "spare_218_low", "spare_219_low", "spare_220_low",
-  "spare_235_low", "spare_236_low", "spare_468_low", "spare_477_low", "u_diff._00932_",
-  "u_loop.loop_gate_enable"
+  "spare_205_low", "spare_206_low", "spare_207_low", "spare_208_low", "spare_218_low",
+  "spare_219_low", "spare_220_low", "spare_237_low", "spare_468_low", "spare_477_low",
+  "u_loop.loop_gate_enable", "u_store._0361_"
 ]
-reason = "the nets of the two B0 changes: the outputs of the spares (b0_*), the 13 wr_index nets, the 16 write-data nets, loop_gate_enable and the lock flag (net4619), which now also feed spares, the tie nets of the 21 clusters whose spares were taken, and _4231_ and u_diff._00932_, whose wires cross the pins of a used spare on Metal2 or below and are routed again"
+reason = "the nets of the two B0 changes: the outputs of the spares (b0_*), the write index and write-data nets, loop_gate_enable and the lock flag, which now also feed spares, the tie nets of the clusters whose spares were taken, and any net whose wire crossed the pins of a used spare on Metal2 or below and was routed again"
 
 # a metal-only change
 [[goal]]

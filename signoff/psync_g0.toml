@@ -19,21 +19,23 @@ reason = "unpacked arrays behind clock gates, which the rtl check does not pair 
 start = "build/psync_f0/final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-# The nets that the ECO stage wrote in reports/g0_touched_nets.txt of the G0 build folder.
+# The nets that the ECO stage wrote in reports/g0_touched_nets.txt of the G0 build folder,
+# copied by scripts/frozen_except.py.
 except = [
-  "g0_*", "_1477_", "_1478_", "_1479_", "_1480_", "_1481_", "_1482_", "_1483_", "_1484_", "_1485_",
-  "_1486_", "_1487_", "_1488_", "_1489_", "_1490_", "_1497_", "_1498_", "_1499_", "_1500_",
-  "_1501_", "_1502_", "_1503_", "_1504_", "_1505_", "_1506_", "_1507_", "_1508_", "_1509_",
-  "_1510_", "_1511_", "_1512_", "_1513_", "_1514_", "_1515_", "_1516_", "_1517_", "_1518_",
-  "_1519_", "_1520_", "spare_117_low", "spare_130_low", "spare_131_low", "spare_132_low",
-  "spare_144_low", "spare_145_low", "spare_146_low", "spare_157_low", "spare_159_low",
-  "spare_170_low", "spare_171_low", "spare_172_low", "spare_173_low", "spare_174_low",
-  "spare_187_low", "spare_188_low", "spare_189_low", "spare_190_low", "spare_191_low",
-  "spare_203_low", "spare_206_low", "spare_207_low", "spare_208_low", "spare_221_low",
-  "spare_222_low", "spare_223_low", "spare_224_low", "spare_226_low", "spare_334_low",
-  "spare_335_low", "spare_338_low", "spare_339_low", "spare_340_low", "spare_408_low"
+  "g0_*", "_1476_", "_1477_", "_1478_", "_1479_", "_1480_", "_1481_", "_1482_", "_1483_",
+  "_1484_", "_1485_", "_1486_", "_1487_", "_1488_", "_1489_", "_1496_", "_1497_", "_1498_",
+  "_1499_", "_1500_", "_1501_", "_1502_", "_1503_", "_1504_", "_1505_", "_1506_", "_1507_",
+  "_1508_", "_1509_", "_1510_", "_1511_", "_1512_", "_1513_", "_1514_", "_1515_", "_1516_",
+  "_1517_", "_1518_", "_1519_", "net17905", "net18008", "net18016", "net18124",
+  "spare_116_low", "spare_117_low", "spare_118_low", "spare_129_low", "spare_130_low",
+  "spare_131_low", "spare_144_low", "spare_145_low", "spare_156_low", "spare_157_low",
+  "spare_158_low", "spare_159_low", "spare_171_low", "spare_173_low", "spare_187_low",
+  "spare_189_low", "spare_191_low", "spare_205_low", "spare_206_low", "spare_208_low",
+  "spare_221_low", "spare_222_low", "spare_223_low", "spare_224_low", "spare_226_low",
+  "spare_334_low", "spare_335_low", "spare_336_low", "spare_337_low", "spare_338_low",
+  "spare_340_low", "spare_408_low"
 ]
-reason = "the nets of the G0 change: the outputs of the spares (g0_*), the 24 beat_data nets of the low half, whose loads in the differential stage moved to the clears, the 14 beat_count nets, which now also feed the decode, and the tie nets of the 34 clusters whose spares were taken"
+reason = "the nets of the G0 change: the outputs of the spares (g0_*), the 24 beat_data nets of the low half and the nets of their hold buffers, whose loads in the differential stage moved to the clears, the 14 beat_count nets, which now also feed the decode, and the tie nets of the clusters whose spares were taken"
 
 # a metal-only change
 [[goal]]
