@@ -56,7 +56,9 @@ export FLOW_SETTINGS CORE_PERIOD
 
 # A level that must fit another's slot names that layout's placed DEF, whose signal
 # pins it takes (PIN_REFERENCE). Its floorplan and placement follow that file's content.
-PIN_REFERENCE ?=
+# A0 keeps the pins that release 1.5 shipped, so a layout after an RTL change fits the
+# chip that holds the earlier one.
+PIN_REFERENCE ?= flow/pins/a0.def
 export PIN_REFERENCE
 
 # A level with other memories than A0's names their masters for the layout steps.
@@ -135,21 +137,21 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.py
 
 # The whole sign-offs of A0 to G0, one after another, and beside them the project's own
 # checks of the seven revisions: the region fill of C0 to F0 at placement, the floorplan,
-# scan and spare rules on the routed layout, the bound assertions and the long loop-limit
-# run, the scan shift through every chain, the four-state reset check of the RTL and of
-# the final netlist, TopMetal2 spacing, the complete equivalence proof of the final
-# netlist, for B0 the layer XOR against A0 with its probe and its sign-off's except list
-# against the touched nets, for D0, E0 and F0 their abstracts' pins against C0's, for E0
-# the open-enable proof and the probes of that proof, of its gate properties and of the
-# scan step's gate check, for F0 the scan step's gate check, the probes of its channel
-# offsets and bank checker, and its port activity against E0's with that comparison's
-# probe, the survivor proofs and probes of E0 and F0, and for G0 its own bench runs and
-# the probe of its bench patch, the layer XOR against F0, the reach check of the change
-# with its probe, the list of spares, the except list of its sign-off, the pins against
-# F0's, the input hold against F0's and the paths through the change. The clock arrivals,
-# the input hold and those paths read each sign-off's parasitics, so they follow it. Every
-# step runs and keeps its log in STEP_DIR, and the target fails if any step failed or left
-# no status.
+# scan and spare rules on the routed layout, A0's and C0's signal pins against release
+# 1.5's, the bound assertions and the long loop-limit run, the scan shift through every
+# chain, the four-state reset check of the RTL and of the final netlist, TopMetal2
+# spacing, the complete equivalence proof of the final netlist, for B0 the layer XOR
+# against A0 with its probe and its sign-off's except list against the touched nets, for
+# D0, E0 and F0 their abstracts' pins against C0's, for E0 the open-enable proof and the
+# probes of that proof, of its gate properties and of the scan step's gate check, for F0
+# the scan step's gate check, the probes of its channel offsets and bank checker, and its
+# port activity against E0's with that comparison's probe, the survivor proofs and probes
+# of E0 and F0, and for G0 its own bench runs and the probe of its bench patch, the layer
+# XOR against F0, the reach check of the change with its probe, the list of spares, the
+# except list of its sign-off, the pins against F0's, the input hold against F0's and the
+# paths through the change. The clock arrivals, the input hold and those paths read each
+# sign-off's parasitics, so they follow it. Every step runs and keeps its log in STEP_DIR,
+# and the target fails if any step failed or left no status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/psync
 SIGNOFF_OUT_B0 ?= build/signoff/psync_b0
@@ -164,9 +166,9 @@ STEP := scripts/run_step.sh
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 SIGNOFF_RUN_STEPS := a0-signoff a0-clocks b0-signoff b0-clocks c0-signoff c0-clocks d0-signoff d0-clocks \
 	e0-signoff e0-clocks f0-signoff f0-clocks g0-signoff g0-clocks g0-hold g0-change-timing
-SIGNOFF_CHECK_STEPS := a0-floorplan a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
+SIGNOFF_CHECK_STEPS := a0-floorplan a0-pins-held a0-bind a0-loop-limits a0-scan a0-xcheck-rtl a0-xcheck-netlist a0-tm2 a0-equiv \
 	b0-floorplan b0-bind b0-loop-limits b0-scan b0-xcheck-rtl b0-xcheck-netlist b0-tm2 b0-equiv b0-xor b0-xor-probe b0-except \
-	c0-regions c0-floorplan c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
+	c0-regions c0-floorplan c0-pins-held c0-scan c0-xcheck-netlist c0-tm2 c0-equiv \
 	d0-regions d0-floorplan d0-bind d0-loop-limits d0-scan d0-xcheck-rtl d0-xcheck-netlist d0-tm2 d0-equiv d0-pins \
 	e0-regions e0-floorplan e0-bind e0-bind-probe e0-open-proof e0-open-proof-probe e0-loop-limits e0-scan e0-scan-gates e0-xcheck-rtl \
 	e0-xcheck-netlist e0-tm2 e0-equiv e0-pins \
@@ -218,6 +220,7 @@ signoff-runs:
 
 signoff-checks:
 	$(STEP) a0-floorplan env CHECK_DEF=$(BUILD)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) a0-pins-held python3 scripts/pin_reference.py check $(BUILD)/final.def flow/pins/a0.def
 	$(STEP) a0-bind $(MAKE) --no-print-directory bench-bind
 	$(STEP) a0-loop-limits $(MAKE) --no-print-directory bench-run RUN='$(LOOP_LIMITS_RUN)' SIM_TIMEOUT=$(LOOP_LIMITS_TIMEOUT)
 	$(STEP) a0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
@@ -240,6 +243,7 @@ signoff-checks:
 	$(STEP) c0-regions $(MAKE) --no-print-directory c0-region-fill
 	$(STEP) c0-floorplan env BUILD=$(C0_LAYOUT) CHECK_DEF=$(C0_LAYOUT)/final.def FLOW_SETTINGS=$(C0_SETTINGS) \
 		$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(STEP) c0-pins-held python3 scripts/pin_reference.py check $(C0_LAYOUT)/final.def $(C0_PIN_REFERENCE)
 	$(STEP) c0-scan $(MAKE) --no-print-directory scan-shift NETLIST=$(C0_LAYOUT)/final.v \
 		SCAN_REPORT=$(C0_LAYOUT)/reports/scan_chains.rpt SIM_DIR=build/sim_c0_scan
 	$(STEP) c0-xcheck-netlist $(MAKE) --no-print-directory xcheck NETLIST=$(C0_LAYOUT)/final.v DESIGN_JSON=$(B0_JSON) \

@@ -2,8 +2,11 @@
 
 C0_LAYOUT := build/psync_c0
 C0_SETTINGS := flow/settings/c0
+# C0 keeps the pins of release 1.5, which D0 to G0 share.
+C0_PIN_REFERENCE := flow/pins/c0.def
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_LAYOUT) FLOW_SETTINGS=$(C0_SETTINGS) \
-	NETLIST=$(B0_DIR)/synth/psync.v DESIGN_JSON=$(B0_JSON) SYNTH_DIR=$(B0_DIR)/synth -o $(B0_JSON)
+	PIN_REFERENCE=$(C0_PIN_REFERENCE) NETLIST=$(B0_DIR)/synth/psync.v DESIGN_JSON=$(B0_JSON) \
+	SYNTH_DIR=$(B0_DIR)/synth -o $(B0_JSON)
 
 .PHONY: c0 c0-place c0-%
 # C0's outline comes from A0's final cell area, so its floorplan rules are judged on
