@@ -4,9 +4,9 @@
 usage: pin_reference.py write DEF REFERENCE NOTE
        pin_reference.py check DEF REFERENCE
 
-A reference holds the units and the PINS section of DEF with its supply and scan pins
+A reference holds the units and the PINS section of a placed DEF with its supply pins
 left out, under a comment line with NOTE. check fails unless every pin of the reference
-stands in DEF on the same layer, at the same place and with the same shape.
+stands in DEF on the same layer and at the same place, and DEF has no other signal pin.
 """
 import re
 import sys
@@ -27,7 +27,7 @@ def read_pins(path):
         if not head:
             continue
         name = head.group(1)
-        if head.group(2) or re.match(r"scan_(in|out)\[", name):
+        if head.group(2):
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", block)

@@ -1,6 +1,6 @@
-# A0's signal pins as release 1.5 placed them (commit 07789dc, floorplan stage), written by scripts/pin_reference.py
+# A0's signal pins as release 1.5 placed them (commit 07789dc, placement stage), written by scripts/pin_reference.py
 UNITS DISTANCE MICRONS 1000 ;
-PINS 211 ;
+PINS 243 ;
     - bs_structure[0] + NET bs_structure[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
@@ -841,6 +841,134 @@ PINS 211 ;
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
         + PLACED ( 5099160 542220 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 72660 ) N ;
+    - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 688380 ) N ;
+    - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 810180 ) N ;
+    - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 918120 ) N ;
+    - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 1052100 ) N ;
+    - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 1143240 ) N ;
+    - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 393120 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 142800 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 181440 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 228480 ) N ;
+    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 282240 ) N ;
+    - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 297360 ) N ;
+    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 300720 ) N ;
+    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 390600 ) N ;
+    - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 504000 ) N ;
+    - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 604380 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 118440 ) N ;
+    - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 741300 ) N ;
+    - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 888300 ) N ;
+    - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 1016820 ) N ;
+    - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 1131060 ) N ;
+    - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 1185660 ) N ;
+    - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 443100 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 160020 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 194880 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 240240 ) N ;
+    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 295680 ) N ;
+    - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 299040 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 302400 ) N ;
+    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 436380 ) N ;
+    - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 565740 ) N ;
+    - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 5099160 665280 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )

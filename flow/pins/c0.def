@@ -1,6 +1,6 @@
-# C0's signal pins as release 1.5 placed them (commit 07789dc, floorplan stage), which D0 to G0 share, written by scripts/pin_reference.py
+# C0's signal pins as release 1.5 placed them (commit 07789dc, placement stage), which D0 to G0 share, written by scripts/pin_reference.py
 UNITS DISTANCE MICRONS 1000 ;
-PINS 211 ;
+PINS 243 ;
     - bs_structure[0] + NET bs_structure[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
@@ -841,6 +841,134 @@ PINS 211 ;
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
         + PLACED ( 4497720 467460 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 39060 ) N ;
+    - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 639660 ) N ;
+    - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 755580 ) N ;
+    - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 892920 ) N ;
+    - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 953400 ) N ;
+    - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 1049160 ) N ;
+    - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 341040 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 80640 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 111720 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 140700 ) N ;
+    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 178920 ) N ;
+    - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 247800 ) N ;
+    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 251160 ) N ;
+    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 342720 ) N ;
+    - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 482160 ) N ;
+    - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 574980 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 67200 ) N ;
+    - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 742140 ) N ;
+    - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 792960 ) N ;
+    - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 910560 ) N ;
+    - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 1016820 ) N ;
+    - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 1115940 ) N ;
+    - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 590940 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 97860 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 123060 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 173040 ) N ;
+    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 246120 ) N ;
+    - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 249480 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 252840 ) N ;
+    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 431340 ) N ;
+    - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 540960 ) N ;
+    - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 4497720 630000 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
