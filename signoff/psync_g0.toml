@@ -26,14 +26,14 @@ except = [
   "_1484_", "_1485_", "_1486_", "_1487_", "_1488_", "_1489_", "_1496_", "_1497_", "_1498_",
   "_1499_", "_1500_", "_1501_", "_1502_", "_1503_", "_1504_", "_1505_", "_1506_", "_1507_",
   "_1508_", "_1509_", "_1510_", "_1511_", "_1512_", "_1513_", "_1514_", "_1515_", "_1516_",
-  "_1517_", "_1518_", "_1519_", "net17905", "net18008", "net18016", "net18124",
-  "spare_116_low", "spare_117_low", "spare_118_low", "spare_129_low", "spare_130_low",
-  "spare_131_low", "spare_144_low", "spare_145_low", "spare_156_low", "spare_157_low",
-  "spare_158_low", "spare_159_low", "spare_171_low", "spare_173_low", "spare_187_low",
-  "spare_189_low", "spare_191_low", "spare_205_low", "spare_206_low", "spare_208_low",
-  "spare_221_low", "spare_222_low", "spare_223_low", "spare_224_low", "spare_226_low",
-  "spare_334_low", "spare_335_low", "spare_336_low", "spare_337_low", "spare_338_low",
-  "spare_340_low", "spare_408_low"
+  "_1517_", "_1518_", "_1519_", "spare_115_low", "spare_116_low", "spare_117_low",
+  "spare_118_low", "spare_129_low", "spare_130_low", "spare_131_low", "spare_144_low",
+  "spare_145_low", "spare_156_low", "spare_157_low", "spare_159_low", "spare_170_low",
+  "spare_171_low", "spare_172_low", "spare_174_low", "spare_188_low", "spare_190_low",
+  "spare_191_low", "spare_192_low", "spare_204_low", "spare_205_low", "spare_206_low",
+  "spare_207_low", "spare_208_low", "spare_221_low", "spare_222_low", "spare_226_low",
+  "spare_335_low", "spare_336_low", "spare_337_low", "spare_340_low", "spare_397_low",
+  "spare_408_low"
 ]
 reason = "the nets of the G0 change: the outputs of the spares (g0_*), the 24 beat_data nets of the low half and the nets of their hold buffers, whose loads in the differential stage moved to the clears, the 14 beat_count nets, which now also feed the decode, and the tie nets of the clusters whose spares were taken"
 
