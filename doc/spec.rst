@@ -177,9 +177,10 @@ Note that C(o*) = 0 gives theta = 18,182, not 0, since every iteration then
 takes the y >= 0 branch. The error of this integer CORDIC against atan2
 depends on M(o*). It stays within about 3.8 LSB of the 16-bit angle for M(o*)
 of 65,536 (the default threshold) and above, and grows below that, to about
-8 LSB at 10,000, 55 at 1,000 and 515 at 100 (the worst over all integer
-points of each magnitude from there up, found by running the steps above).
-The model and the RTL agree bit for bit.
+8 LSB from 10,000, 55 from 1,000 and 515 from 100. These are the worst errors
+over every integer point of the 2,001 magnitudes from each value and of 20
+magnitudes drawn above them, up to the largest sum of a frame
+(``model/cordic_error.py``). The model and the RTL agree bit for bit.
 
 The angle table is A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 3, 1, 1, 0 (round(atan(2^-i) 65,536 / 2 pi)). The fine timing, in quarter
