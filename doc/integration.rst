@@ -154,7 +154,11 @@ reset           minimum length                        what it clears
 
 No order between the two resets is required. Either can be applied alone,
 and a core reset in the middle of a transfer delivers either the old or the
-new correction words, never a mix (PSYNC interface, Resets). ``fft_ready``
+new correction words, never a mix (PSYNC interface, Resets). A front-end reset
+in a transfer never loses the update. The words either reached the front end
+before the reset or arrive after the release, and a reset that falls just
+after the pulse sends them once more, so the front end must take a second
+``fe_corr_valid`` with the same words as a repeat. ``fft_ready``
 rises within four ``clk_core`` cycles after ``rst_core_n`` is released, and
 no carrier or configuration word is taken before that.
 
