@@ -10,7 +10,11 @@ and the floorplan is derived in the specification (PSYNC specification,
 Floorplan).
 
 Sign-off figures come from the release sign-off of A0 (run 017), and those
-of C0 and D0 from their own sections. Figures said to come from the views run
+of C0 and D0 from their own sections. Run 035 laid every revision out again
+after an RTL change, in the same outlines and with every signal pin where
+release 1.5 has it (``make signoff`` checks A0's and C0's pins, and D0's to
+G0's follow C0's). Figures that these notes name from earlier runs describe
+release 1.5's layouts, and the README gives those of run 035's. Figures said to come from the views run
 were read from the views that ``make views`` wrote of the release layouts
 (see Views). C0 and D0 run at 120 and 130 MHz in a smaller outline, with the
 same ports and constraints file (Revision C0, Revision D0).

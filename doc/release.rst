@@ -1,13 +1,48 @@
-PSYNC release 1.5
-=================
+PSYNC releases
+==============
 
-Release 1.5 is the commit whose figures the README gives. It hands over seven
-revisions of the block. A0 to F0 are release 1.4's layouts, rebuilt unchanged
-from a clean checkout. G0 is new: a metal-only respin of F0's routed
+The commit whose figures the README gives is not a release. It mends two
+faults in the RTL that every revision shares and lays out all seven
+revisions again, and it is signed off for the levels that the README names.
+Release 1.6 will be the first commit after it whose one clean ``make signoff
+SIGNOFF_FLAGS=--release`` signs off all seven.
+
+Since release 1.5
+-----------------
+
+* RTL. ``rtl/psync_cdc.sv`` raises the front end's acknowledge one clk_fe
+  cycle after ``fe_corr_valid``, so a front-end reset in a transfer no longer
+  loses the update (it can repeat it), and ``rtl/psync_cfg.sv`` marks a table
+  changed on every payload word taken from the cycle of the arming
+  ``bs_valid`` on (PSYNC design review, Reading at the ports of release 1.5).
+  No revision's patch changed.
+* Bench. ``+test=resets`` sweeps a front-end reset over a whole transfer and
+  ``+test=frames`` puts load packets around the arming ``bs_valid``. Both
+  fail on release 1.5's RTL (``tb/README.rst``).
+* Layouts. All seven were laid out again (run 035). A0 and C0 take the
+  signal pins of release 1.5's layouts from ``flow/pins/``, which D0 to G0
+  share through C0, so every revision keeps its outline and pins. B0 takes
+  30 spares of the new A0 and G0 42 of the new F0. G0's ECO stage now
+  follows hold buffers on the beat data nets, and B0's and G0's frozen lists
+  are written from their touched-net reports.
+* Documents. The specification and the interface description state the new
+  handshake and changed-bit rules, correct five statements and state
+  fourteen port behaviours that were left open (PSYNC design review, P3).
+* Sign-off. The whole sign-offs of run 036 and the own checks of ``make
+  signoff`` ran in the working build, one sign-off at a time. The README
+  gives which levels passed and which had not run when this commit was made.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 07789dc. It hands over seven revisions of the block.
+A0 to F0 are release 1.4's layouts, rebuilt unchanged from a clean checkout.
+G0 is new: a metal-only respin of F0's routed
 database that stores both products that contain the DC carrier as zero, in
 42 of F0's spare cells, with only metal and via layers changed. One ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean clone built all seven and
-signed them off (run 034).
+signed off A0 to F0, and G0's sign-off in it was still running when the
+release was made (run 034).
 
 Release 1.4 handed over A0 to F0 (run 032), with F0's whole sign-off still
 running when it was made. Release 1.5 adds G0, signs off F0 in the release
@@ -16,7 +51,7 @@ of F0's thin input hold (PSYNC design review, Reading of release 1.4 and
 Review of revision G0).
 
 Contents
---------
+~~~~~~~~
 
 =============================  ==============================================================
 item                           where
@@ -64,7 +99,7 @@ adds G0's own run behind a define that only ``make g0-runs`` sets. A0 to E0
 run the bench as released.
 
 What make builds and hands over
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` writes the layouts to ``build/psync/`` (A0),
 ``build/psync_b0/`` (B0), ``build/psync_c0/`` (C0), ``build/psync_d0/`` (D0),
@@ -79,7 +114,7 @@ revisions to ``build/views/a0/`` to ``g0/``, as the integration notes
 describe. No built file is committed.
 
 How it was checked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Run 034 cloned the repository at commit 6207bbe into an empty folder beside
 the project's locked files, linked an empty build folder and ran ``make
@@ -101,7 +136,7 @@ chains. A clean clone of commit 99ee49f passed its 37 steps in 998 s, run at
 the lowest priority beside the release run's sign-offs.
 
 Not run for this release
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 * G0's whole release sign-off in one run: it was running when this commit
   was made.
