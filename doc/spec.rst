@@ -913,7 +913,10 @@ the write-data register stays.
 
 The clear sits after the beat data register, so the register keeps the
 carrier and scan shift data passes unchanged. Every scan data input on the
-register's outputs stays on the original nets.
+register's outputs stays on the original nets. Where hold repair put buffers
+on a bit's net, a buffer that leads only to scan data inputs stays on the
+register, one that leads only into ``u_diff`` moves behind the clear, and the
+``u_diff`` loads behind one that leads to both move to the clear one by one.
 
 Cells and wiring
 ~~~~~~~~~~~~~~~~
@@ -934,15 +937,16 @@ The counter's registers stand about 600 um south of the beat data register,
 near ``u_diff``'s index logic, so the decode is built there and only its
 output travels north. Each clear takes the nearest free MUX2 to its bit's
 register and loads, and the spine's small clusters hold one MUX2 each, so the
-clears reach out to 412 um. The worst path through the change, from the
-counter through the decode and a select into a late operand register, keeps
-+1.440 ns of setup at the slow corner (run 033). The change's wires keep three
+clears reach out to 412 um (run 035). The worst path through the change, from
+the counter through the decode and a select into a late operand register,
+kept +1.440 ns of setup at the slow corner in release 1.5 (run 033) and
+keeps +0.767 ns on run 035's layout (run 036). The change's wires keep three
 times the minimum spacing on Metal2 to Metal5, to hold their coupling off the
 clock branches of the ``fft_*`` input registers. The ECO stage takes no spare that has another net's wire over a pin on Metal2
 or below, so that no neighbour is freed for the router. It never frees the
 ``fft_*`` input nets or the start-of-symbol register's data input and output,
-because F0's thinnest hold (+0.046 ns at fast) is the ``fft_sos`` input into
-that register. The register's scan data input hangs on ``beat_data[13]``,
+because release 1.5's F0 had its thinnest hold (+0.046 ns at fast) on the
+``fft_sos`` input into that register. The register's scan data input hangs on ``beat_data[13]``,
 whose loads the change moves, so that net is rerouted.
 
 Checks

@@ -27,80 +27,75 @@ products that contain the DC carrier are stored as zero, for every pilot
 spacing, where B0 to F0 clear only the one formed on it. G0 takes 42 spare
 cells of F0 and changes only metal and via layers.
 
-![Routed A0 layout](runs/017-final.png)
+Every revision carries the mend of two faults in the RTL that they all share
+(PSYNC design review, Reading at the ports of release 1.5): a front-end reset
+in one clk_fe cycle of a correction transfer lost the update, and a load into
+the armed frame's table whose words followed `bs_valid` did not skip the
+frame. All seven were laid out again from the mended RTL (run 035), in their
+outlines and with every signal pin where release 1.5 has it, and B0's and
+G0's changes were made again by their ECO stages on the new A0 and F0.
+
+![Routed A0 layout](runs/035-final.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan and
 clocking, C0's outline, D0's speed grade, E0's clock gates, F0's memory map
 and floorplan, G0's change), `doc/interface.rst` (ports,
 registers, packets, ordering rules and resets), `doc/design_review.rst`
 (review findings and what covers them) and `doc/integration.rst` (what chip
-integration needs, for each revision). `doc/release.rst` lists what release
-1.4 contains and how it was checked. The C0, D0, E0 and F0 layouts are
-pictured in `runs/020-c0-final.png`, `runs/024-d0-final.png`,
-`runs/029-e0-final.png` and `runs/031-f0-final.png`, and G0's change in
-`runs/033-g0-change.png`.
+integration needs, for each revision). `doc/release.rst` says what changed
+since release 1.5 and what that release contains. Release 1.5's C0, D0, E0
+and F0 layouts are pictured in `runs/020-c0-final.png`,
+`runs/024-d0-final.png`, `runs/029-e0-final.png` and `runs/031-f0-final.png`,
+and G0's change on run 035's F0 in `runs/035-g0-change.png`.
 
 ## Status
 
-A0 to F0 are **signed off**, each by a whole release sign-off in run 034,
-and this commit is **release 1.5**, with one gap: G0's whole release
-sign-off in that run had not finished when this commit was made. Run 034
-cloned commit 6207bbe into an empty folder and ran `make signoff
-SIGNOFF_FLAGS=--release` on this machine's 15 cores with no other long job
-beside it (CI ran once at the lowest priority during D0's and E0's
-sign-offs). It built all seven levels from the RTL in about 26 minutes, A0 to
-F0 identical to release 1.4's layouts and G0 identical to run 033's (equal
-DEF files and GDS digests), gave SIGNOFF PASS for A0 to F0 with the release
-bars, and passed all 84 of its own checks, G0's among them. G0's sign-off
-started last, 3 h 52 min into the run, and was still running. The build
-folder held 27 GB by then. G0's own whole
-sign-off with the release bars (run 033) passed every check but the record
-check, which failed only because G0's rows were not yet written; they were
-recorded in two partial runs afterwards. G0 is signed off only when one whole
-run passes. A0's RTL
-is frozen at commit 6e7a257. B0's, C0's and D0's RTL is A0's with
-`eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, F0's that with
-`f0/rtl.patch` too and G0's that with `g0/rtl.patch`, and every final
-netlist is proved equal to its RTL.
+A0, B0 and F0 are **signed off**: each passed a whole sign-off with the
+release bars on the layouts of run 035 (run 036, SIGNOFF PASS), and their own
+checks passed. G0's whole sign-off passed too, but its own comparison of the
+input hold with F0's failed at the slow corner (below), so G0 is **not signed
+off**. C0, D0 and E0 are laid out, recorded and checked by the own checks,
+but their whole sign-offs have not run, so they are **not signed off**. This commit is
+**not a release**. Release 1.5's layouts carry the two faults, and release
+1.6 waits for one clean `make signoff` of all seven.
 
-Release 1.5 adds G0, signs off F0 in one whole run, runs the kit's extra DRC
-rules on F0 to their end (run 033) and names the cause of F0's thin input
-hold (run 031). G0's survivor proofs and probes joined `make signoff` after
-run 034's commit and were run on their own (run 033).
+Run 035 built the seven layouts in the working build folder from the
+committed files in 24 minutes, with no router violation, and recorded each
+level's figures with two partial runs of the sign-off. Run 036 then ran the
+whole sign-offs one at a time, in the order A0, B0, F0, G0, C0, E0, D0, and
+`make signoff`'s own checks beside them, all 90 of which passed. Of the run
+steps after the sign-offs, `g0-hold` failed. A0's RTL is
+that of commit 6e7a257 with the two files of the mend. B0's, C0's and D0's RTL is
+A0's with `eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, F0's
+that with `f0/rtl.patch` too and G0's that with `g0/rtl.patch`, and every
+final netlist is proved equal to its RTL (run 036's own checks).
 
 | target | specification | A0 | B0 | C0 | D0 | E0 | F0 | G0 |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup | A0, B0, C0, E0, F0, G0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.134 ns (func), +1.525 ns (shift) | +0.134 ns (func), +1.524 ns (shift) | +0.308 ns (func), +0.952 ns (shift) | +0.081 ns (func), +2.383 ns (shift) | +0.157 ns (func), +2.168 ns (shift) | +0.512 ns (func), +0.806 ns (shift) | +0.513 ns (func), +0.805 ns (shift) |
-| hold | met at slow and fast | +0.253 ns (slow), +0.087 ns (fast) | +0.253 ns (slow), +0.087 ns (fast) | +0.221 ns (slow), +0.075 ns (fast) | +0.222 ns (slow), +0.065 ns (fast) | +0.232 ns (slow), +0.089 ns (fast) | +0.165 ns (slow), +0.046 ns (fast) | +0.159 ns (slow), +0.045 ns (fast); every `fft_*` input within 6 ps of F0's at fast |
-| scan enable in shift | timed at 25 MHz with a 10 ns budget | 8,986 enable pins and 16 chain outputs timed; worst hold +0.664 ns (fast) | same, +0.665 ns | 8,976 enable pins; +0.182 ns | 8,976 enable pins; +0.135 ns | 9,070 enable pins (116 of them clock gates); +0.150 ns | 7,884 enable pins (102 of them clock gates); +0.246 ns | F0's 7,884 enable pins, `scan_en` not rerouted; +0.247 ns |
-| clocks | built trees | latency 2.04 ns, skew 0.246 ns, port skew 0.062 ns, clock slew 68 ps | latency 2.04 ns, skew 0.246 ns, port skew 0.059 ns, clock slew 68 ps; same tree as A0 | latency 1.78 ns, skew 0.237 ns, port skew 0.102 ns, clock slew 56 ps | latency 1.93 ns, skew 0.289 ns, port skew 0.159 ns, clock slew 68 ps | latency 2.08 ns, skew 0.271 ns, port skew 0.163 ns, clock slew 58 ps | latency 2.23 ns, skew 0.271 ns, port skew 0.147 ns, clock slew 55 ps | F0's tree, unchanged (frozen check); port skew 0.147 ns, clock slew 55 ps |
-| SRAM clocks | clocked early only | every SRAM 0.38 ns (slow) and 0.17 ns (fast) before the earliest flop | same tree | every SRAM 0.26 ns (slow) and 0.11 ns (fast) before the earliest flop | every SRAM 0.27 ns (slow) and 0.08 ns (fast) before the earliest flop | every SRAM 0.57 ns (slow) and 0.23 ns (fast) before the earliest flop | every SRAM 0.63 ns (slow) and 0.27 ns (fast) before the earliest flop | F0's tree |
-| size | about 32,000 cells, 24 to 48 lanes | 53,710 synthesized cells (51,278 logic) at 24 lanes; 72,112 placed | no cell added, removed, resized or moved | 53,642 synthesized cells; 70,416 placed | 53,716 synthesized cells (51,350 logic); 71,014 placed | 53,704 synthesized cells (51,258 logic); 71,263 placed | 51,718 synthesized cells (9 SRAMs); 66,512 placed | no cell added, removed, resized or moved; G0's RTL synthesizes to 51,905 cells for the logic checks |
+| core clock, setup | A0, B0, C0, E0, F0, G0: 8.333 ns, D0: 7.692 ns, at slow, 1.08 V, 125 C | +0.315 ns (func), +0.927 ns (shift) | +0.343 ns (func), +0.927 ns (shift) | +0.389 ns (func), +1.101 ns (shift) | +0.152 ns (func), +0.643 ns (shift) | +0.239 ns (func), +1.369 ns (shift) | +0.521 ns (func), +1.043 ns (shift) | +0.521 ns (func), +1.043 ns (shift) |
+| hold | met at slow and fast | +0.223 ns (slow), +0.081 ns (fast) | +0.223 ns (slow), +0.081 ns (fast) | +0.242 ns (slow), +0.064 ns (fast) | +0.213 ns (slow), +0.085 ns (fast) | +0.219 ns (slow), +0.056 ns (fast) | +0.244 ns (slow), +0.069 ns (fast) | +0.244 ns (slow), +0.069 ns (fast); `fft_*` inputs within 9 ps of F0's at fast, but `fft_data[12]` 27 ps below F0's at slow (`make g0-hold` fails) |
+| clocks | built trees | latency 1.77 ns, skew 0.258 ns, port skew 0.154 ns, clock slew 63 ps | latency 1.77 ns, skew 0.260 ns, port skew 0.155 ns, clock slew 63 ps; A0's tree | whole sign-off not run | whole sign-off not run | whole sign-off not run | latency 2.01 ns, skew 0.234 ns, port skew 0.131 ns, clock slew 59 ps | F0's tree, unchanged (frozen check); latency 2.01 ns, skew 0.235 ns, port skew 0.131 ns, clock slew 59 ps |
+| SRAM clocks | clocked early only | every SRAM 0.36 ns (slow) and 0.15 ns (fast) before the earliest flop | every SRAM 0.36 ns (slow) and 0.15 ns (fast) before the earliest flop | whole sign-off not run | whole sign-off not run | whole sign-off not run | every SRAM 0.56 ns (slow) and 0.20 ns (fast) before the earliest flop | F0's tree |
+| size | about 32,000 cells, 24 to 48 lanes | 53,748 synthesized cells (51,302 logic) at 24 lanes; 72,028 placed | no cell added, removed, resized or moved | 53,691 synthesized cells; 70,430 placed | 53,672 synthesized cells (51,390 logic); 71,241 placed | 53,672 synthesized cells (51,231 logic); 71,021 placed | 51,876 synthesized cells (9 SRAMs); 67,606 placed | no cell added, removed, resized or moved; G0's RTL synthesizes to 51,946 cells for the logic checks |
 | search time | 42,000 cycles for six passes | 54,341 cycles over 8 passes, 40,756 for six | same | same | same (418 us at 130 MHz) | same | same | same |
-| outline, utilization | A0: 52% at RTL freeze, frozen. C0 to G0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7% | same outline | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8% | C0's outline and pins (245 pins equal), 64.7% | C0's outline and pins (245 pins equal), 64.9% | C0's outline; C0's 243 signal pins and supply straps on the pitch equal, band straps over its own macros; 58.1% | F0's outline, 245 pins and 406 shapes equal (`make g0-pins`) |
-| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.49% of the cell area, farthest cell 68.9 um, full clusters 0.32% of the lane band's rows (spine 0.13%, east 0.05%) | 30 spares used (`eco/spares_used.rst`) | 2.01%, farthest cell 70.2 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 1.99%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 2.17%, farthest cell 70.9 um, full clusters 0.38% of the lane band's rows, densest | 42 spares used (`g0/spares_used.rst`) |
-| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.6% | fullest lane region 48.2%, spine 24.8%, east 18.1% | same placement |
-| static IR drop | 3% per rail | 0.090% (VDD), 0.084% (VSS) | 0.090% (VDD) | 0.087% (worst rail) | 0.115% (worst rail) | 0.112% (worst rail) | 0.069% (worst rail) | 0.069% (worst rail) |
-| power | E0, F0, G0: at most 70.5 mW | 87.5 mW on the workload run | 87.5 mW on the workload run | 88.2 mW on the workload run | 94.1 mW on the workload run | 52.6 mW on the workload run (goal at most 70.5 mW) | 52.1 mW on the workload run (goal at most 70.5 mW) | 52.2 mW on the workload run (goal at most 70.5 mW) |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (84 nets rerouted) | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean; kit's extra rules: 0 markers (run 028) | 0 markers, LVS clean; kit's extra rules: no marker outside the SRAMs in any of the nine decks (run 033) | 0 markers, LVS clean; frozen check 17 of 17 (114 nets rerouted) |
-| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins); with the new gates open, E0's RTL equals the patched RTL (13,331 points) | complete against F0's RTL, 2,638 of 2,638 points (213 of them clock-gate pins); port activity equal to E0's in all 12 bench runs | complete against G0's RTL, 2,638 of 2,638 points; the touched nets checked to be the change's alone |
-| layer XOR against A0 (G0: against F0) | empty on every non-metal layer | | empty on all 11 non-metal layers, Cont included; only Metal2 to Metal5 and Via1 to Via4 differ | | |  |   | against F0: empty on all 11 non-metal layers, Cont and Metal1 included; Via1 to Via4 and Metal2 to Metal5 differ |
-| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | B0's bench on the same RTL, same figures | B0's bench on the same RTL at 7.692 ns, same figures | B0's bench on E0's RTL: lines 99.7%, branches 98.3%; mutants 86.7% all, 85.0% control; a bound property for each of the 63 new gates | B0's bench with F0's bank checker on F0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control | G0's bench on G0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control; G0's own run at Dx 32, 5 and 6 |
+| outline, utilization | A0: 52% at RTL freeze, frozen. C0 to G0: at most 5,310,000 um2, width over height 3.8 to 4.2 | die 6,534,627 um2 (5,099.52 x 1,281.42 um), 52.7%; release 1.5's 243 signal pins | same outline and pins | die 5,304,856 um2 (4,498.08 x 1,179.36 um), ratio 3.81, 64.8%; release 1.5's 243 signal pins | C0's outline and pins, 64.7% | C0's outline and pins, 64.8% | C0's outline and pins; 58.2% | F0's outline and pins |
+| spare cells | about 2%, every cell within 75 um, densest among the lanes | 2.51% of the cell area, farthest cell 68.1 um, full clusters 0.33% of the lane band's rows, densest | 30 spares used (`eco/spares_used.rst`) | 2.00%, farthest cell 69.1 um, full clusters 0.38% of the lane band's rows, densest | 2.01%, farthest cell 69.1 um, full clusters 0.38%, densest | 2.00%, farthest cell 69.1 um, full clusters 0.38%, densest | 2.15%, farthest cell 69.5 um, full clusters 0.38%, densest | 42 spares used (`g0/spares_used.rst`) |
+| placement regions | none above about 50% at global placement | fullest lane region 44.2% | same placement | fullest lane region 45.7%, spine 38.5% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.2%, spine 38.7% | fullest lane region 48.3%, spine 24.9%, east 18.2% | same placement |
+| static IR drop | 3% per rail | 0.083% (worst rail) | 0.083% (worst rail) | whole sign-off not run | whole sign-off not run | whole sign-off not run | 0.065% (worst rail) | 0.065% (worst rail) |
+| power | E0, F0, G0: at most 70.5 mW | 87.4 mW on the workload run | 87.4 mW on the workload run | 87.0 mW on the workload run | 94.9 mW on the workload run | 51.9 mW on the workload run (goal at most 70.5 mW) | 52.4 mW on the workload run (goal at most 70.5 mW) | 52.5 mW on the workload run (goal at most 70.5 mW) |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean; frozen check 17 of 17 (82 nets rerouted) | whole sign-off not run | whole sign-off not run | whole sign-off not run | 0 markers, LVS clean | 0 markers, LVS clean; frozen check 17 of 17 (114 nets rerouted) |
+| equivalence | proved against the RTL | complete, 4,465 of 4,465 points (own proof) | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against the patched RTL, 4,465 of 4,465 points | complete against E0's RTL, 4,654 of 4,654 points (255 of them clock-gate pins) | complete against F0's RTL, 2,638 of 2,638 points (213 of them clock-gate pins) | complete against G0's RTL, 2,638 of 2,638 points; the touched nets checked to be the change's alone |
+| layer XOR against A0 (G0: against F0) | empty on every non-metal layer | | empty on every non-metal layer, only metal and via layers differ | | | | | against F0: empty on every non-metal layer, only metal and via layers differ |
+| verification | 90% coverage, mutants | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control | lines 99.7%, branches 99.4%; mutants 90.0% all, 85.0% control; run `b0` and every A0 run pass | whole sign-off not run | whole sign-off not run | whole sign-off not run | B0's bench with F0's bank checker on F0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control | G0's bench on G0's RTL: lines 99.7%, branches 98.3%; mutants 90.0% all, 85.0% control; G0's own run at Dx 32, 5 and 6 |
 
-The figures of A0 to D0 are those of run 026 (`runs/026-release.rst`,
-release 1.2), E0's those of run 030 (`runs/030-release.rst`, release 1.3) and
-F0's those of run 031, the layout that runs 032 and 034 rebuilt unchanged.
-G0's are those of its whole sign-off in run 033 on the layout that run 034
-rebuilt. Run 034's record compares every revision's figures with these. The
-scan-enable figures of A0 to D0 come from run 025 and D0's release sign-off,
-and those of E0 to G0 count the endpoints that `scan_en` reaches in the shift
-timing at the fast corner. `runs/signoff.csv` holds A0's and B0's figures
-from run 017, C0's from run 021, D0's from run 024, with the timing figures
-recorded again under the corrected shift mode, E0's from run 029, F0's from
-run 031 and G0's from run 033, each a recorded run. The spare and region
-figures come from the floorplan and region-fill steps, the SRAM clock figures
-from the clock steps, and the layer XOR figures from B0's step of run 026 and
-G0's of run 033.
+The setup, hold, size, utilization and power figures of all seven come from
+run 035's recorded partial runs, and for the signed-off levels the whole
+sign-off of run 036 gave the same. The clock, IR, DRC, LVS and verification
+figures come from run 036's whole sign-offs, the SRAM clock figures from its
+clock steps, and the spare, region, equivalence and XOR figures from its own
+checks. `runs/signoff.csv` holds run 035's recorded figures of all seven.
+The scan-enable endpoint counts that release 1.5 gave were not read again for
+these layouts.
 
 ### Handed over
 
@@ -117,80 +112,79 @@ mode), which the integration notes describe.
 
 ### Open
 
-- D0 meets 130 MHz with little margin: +0.081 ns of setup at the slow corner
-  (the frame's pilot spacing into the store's address) and +0.065 ns of hold
-  at the fast corner. Its pins are C0's, placed for C0's placement. The RTL
-  changes that the plan held ready for the phase estimator, the loop filter
-  and `cfg_in_ready` were written and passed the bench, but are not in D0,
-  since D0's layouts closed those paths without them (run 024).
+- C0, D0 and E0 are not signed off: their whole sign-offs had not run when
+  this commit was made (run 036).
+- G0's input hold against F0's (`make g0-hold`) fails at the slow corner:
+  `fft_data[12]` into `u_fft_rx.beat_data[12]` reads +0.3006 ns against F0's
+  +0.3279 ns, 27.3 ps lower, over the check's 20 ps tolerance. At the fast
+  corner every `fft_*` input is within 9 ps of F0's, and the sign-off's hold
+  check passes (worst +0.069 ns). The cause was not traced; it is listed in
+  `tb/pending`. The tolerance itself was set after release 1.5's figures were
+  seen.
+- The layouts were signed off in the working build, not from a clean clone,
+  and not by one `make signoff` (run 036). Release 1.6 needs that clean run.
+- The bench's runs now take 57 s together in the sign-off's bench check, over
+  the 40 s it asks for, because of the front-end reset sweep in
+  `+test=resets` (42 frames) and the load sweep in `+test=frames`. Gatesim
+  and mutants take longer for it (A0's whole sign-off took 62 minutes).
+- The front-end reset sweep takes the clock phase that each frame's length
+  gives, and it allows a repeated pulse one clk_core cycle longer than the
+  design can send one (`tb/README.rst`, Not checked).
+- D0 meets 130 MHz with +0.152 ns of setup at the slow corner (peak search)
+  and +0.085 ns of hold at the fast corner. The RTL changes that the plan held
+  ready for the phase estimator, the loop filter and `cfg_in_ready` were
+  written and passed the bench, but are not in D0 (run 024).
 - E0's gate properties (`e0/psync_bind_e0.sv`), which F0's bench binds too,
   are checked in simulation only, on the RTL, in the bench's traffic and with
   `scan_en` low. Each was seen failing on one enable that closes a cycle
   early, in one run. The open-enable proof models the asynchronous resets as
   synchronous and cannot tell which gate a register sits behind, which the
   properties cover.
-- E0's and F0's rtl checks in the sign-off left the register arrays of
-  `u_diff` and `u_cfg` behind clock gates unpaired by name (950 bits on each
-  side in E0) and failed. They are listed under `[[retimed]]` in
-  `signoff/psync_e0.toml` and `signoff/psync_f0.toml` with their reason, and the check then rests 245 of 28,297 compare points on its
-  random cycles, 93 of which never changed in them (`u_cfg.cfg_out_data`
-  among them); F0's, with the same list, rests 140 of 25,669 points on them.
-  The project's complete proofs of E0's and F0's final netlists cover every
-  one of those bits.
-- The spare share of A0 and B0 (2.49%) is over the 2% aimed at, because every
-  channel and the north street carry their own small clusters. C0 and D0 are
-  at 2.01%, E0 at 1.99% and F0 at 2.17%.
-- Mutants survive the sign-off's mutant runs: three in A0 to D0 (27 of 30
-  all, 17 of 20 control), four and three on E0's RTL (26 of 30, 17 of 20)
-  and three and three on F0's and on G0's (27 of 30, 17 of 20, the same
-  mutants). The held testbench can gain no run, so each is covered otherwise
-  (runs 031 and 033). The four formal survivor proofs of
-  `tests/formal/mutant_proofs.py` pass on A0's, E0's, F0's and G0's RTL with
-  `scan_en` and `test_mode` held low, two properties in E0's
-  assertion file catch the table-write decode and the stuck magnitude bit,
-  and the long loop run of `make signoff` catches the integrator limit.
-  Survivor 28 (lane 20 `acc_i[21]` stuck at 0 while the sum is positive) is
-  listed: a lane sum stays below 2^21 by the specification's bound, which is
-  reasoning, not a proof. The properties are checked in simulation only.
-- Sign-off's own rtl check still rests some points on random cycles (A0, B0
-  and D0 103, C0 104 of 31,153, E0 245 of 28,297, F0 140 of 25,669, G0 239
-  registers of 6,794); the project's complete proofs of all seven final
-  netlists stand beside it.
-- F0's hold margin at the fast corner is +0.046 ns, on the `fft_sos` input
-  port into `u_fft_rx`, against E0's +0.089 ns. Its data path is 0.091 ns
-  shorter than E0's: E0's repair put a delay cell on it and F0's did not, and
-  F0's register stands 180 um from its pin instead of 338 um (run 031). G0
-  inherits it and reads +0.045 ns, since the coupling of its new wires moved
-  every `fft_*` input's hold by up to 5 ps at fast and 18 ps at slow (run
-  033). F0's band straps over the SRAMs' VDD! pins follow its own macros, so
-  its VDD pin shapes equal C0's only on the 60 um strap pitch (`make f0-pins`
+- E0's and F0's rtl checks list the register arrays of `u_diff` and `u_cfg`
+  behind clock gates under `[[retimed]]`, with their reason, because the
+  check cannot pair them by name. Sign-off's own rtl check rests some points
+  on random cycles (in run 036 A0 139 and B0 138 of 31,171, F0 252 of
+  22,819, G0 145 of 25,681; E0 245 of 28,297 in release 1.5). The project's complete
+  proofs of all seven final netlists stand beside it (run 036).
+- The spare share of A0 and B0 (2.51%) is over the 2% aimed at, because every
+  channel and the north street carry their own small clusters. C0 and E0 are
+  at 2.00%, D0 at 2.01% and F0 at 2.15%.
+- Mutants survive the sign-off's mutant runs: A0's, B0's, F0's and G0's whole
+  sign-offs caught 27 of 30 and 17 of 20, each with the same six survivors as
+  its release 1.5 sign-off (run 036). The four formal survivor proofs of `tests/formal/mutant_proofs.py`
+  pass on A0's, E0's, F0's and G0's RTL with `scan_en` and `test_mode` held
+  low, two properties in E0's assertion file catch the table-write decode and
+  the stuck magnitude bit, and the long loop run of `make signoff` catches the
+  integrator limit. The survivor in lane 20 (`acc_i[21]` stuck at 0 while the
+  sum is positive) is listed: a lane sum stays below 2^21 by the
+  specification's bound, which is reasoning, not a proof.
+- F0's band straps over the SRAMs' VDD! pins follow its own macros, so its VDD
+  pin shapes equal C0's only on the 60 um strap pitch (`make f0-pins`
   compares them there and lists the others). F0's port activity equals E0's
-  in the 12 runs of the bench's list at one seed. The long loop-limit run and
+  in the 12 runs of the bench's list at one seed; the long loop-limit run and
   the scan and reset benches are not compared.
 - G0's ECO keeps the `fft_*` input nets and the start-of-symbol register's
-  data input and output untouched. That register's scan data input hangs on
-  `beat_data[13]`, whose loads the change moves, so that net is rerouted; it
-  is timed in shift only.
+  data input and output untouched, and reroutes that register's scan data
+  input with `beat_data[13]`. Hold buffers behind the beat data register stay
+  on the register where they lead only to scan data inputs, and the
+  functional loads behind the others move to the clears (run 035).
 - G0's bench runs Dx 3, 5, 6, 8 and 32, which reach all four slots of the
   product below DC. Other Dx values and a restart while the beat counter
   reads 8,192 are not run. G0's own run is switched on by a define that the
-  simulator must see across files, and it runs on the RTL only; the held runs
-  go on the netlists in the sign-off.
-- The router's own pin access on a floorplan with its grid found access
-  points for every macro pin even where the fault that stopped C0's first
-  routing was rebuilt, so F0's channels rest on C0's offsets against the strap
-  pitch, which the floorplan enforces, and on detailed routing (run 031).
+  simulator must see across files, and it runs on the RTL only.
 - The IR drop is fed at every TopMetal1 pin of the block, so it shows the
   block's grid only (integration notes). DRC density rules were not run, and
-  release runs leave out the kit's extra DRC rules for a block of this size.
-  They were run once on D0's and E0's layouts (run 028), earlier on C0's (run
-  021) and on F0's (run 033, all nine decks to their end in 5,310 s), with no
-  marker outside the SRAMs. G0's layout did not go through them.
+  whole sign-offs leave out the kit's extra DRC rules for a block of this
+  size. They ran on release 1.5's layouts of C0 to F0 (runs 021, 028 and
+  033), not on run 035's layouts.
 - The scan enable's change between shift and capture is timed statically
   only; no simulation exercises it at speed. `test_mode` stays held in both
   modes, so the models carry no arc on it.
-- The cause of A0's 0.084 ns setup drop in release 1.0 was not traced (run
-  018). C0's two moves were taken apart on one endpoint each (run 023).
+- `make views` was not run for A0 and B0. The own checks wrote C0's to G0's
+  views for the pin comparisons, which passed (D0 and E0 245 pins and 426
+  shapes equal to C0's, G0 245 and 406 equal to F0's), but the views were not
+  read further. The integration notes' figures from earlier runs describe
+  release 1.5's layouts.
 - The B0 bench is at the sign-off's limit of 12 runs, and the word-by-word
   check of the B0 store runs only in `make bench-b0-bind`.
 
@@ -222,6 +216,8 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make timing` | routed timing as the sign-off extracts it, by mode and corner |
 | `make equiv-final`, `make equiv-final-b0`, `make c0-equiv`, `make d0-equiv`, `make e0-equiv`, `make f0-equiv`, `make g0-equiv` | complete equivalence proofs of the final netlists against their RTL |
 | `make b0-xor` | layer XOR of B0's GDS against A0's |
+| `make b0-except`, `make g0-except` | B0's and G0's frozen except lists written from their ECO stages' touched-net reports (`make signoff` checks them) |
+| `python3 scripts/pin_reference.py check DEF flow/pins/a0.def` | a layout's signal pins against release 1.5's (`flow/pins/c0.def` for C0 to G0) |
 | `make check` | the floorplan and scan check on the placed layout |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the reference model |
 
