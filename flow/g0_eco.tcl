@@ -264,18 +264,33 @@ foreach group {0 1 2} {
   foreach mux $members { attach $mux S $out }
 }
 
-# Route the touched nets only. Their old wires go; every other wire stays as in F0.
-# They keep three times the minimum spacing: at the minimum, their coupling added up to
-# 10 fF to the clock branches of the fft_* input registers and took up to 10 ps off
-# those registers' hold at the fast corner.
+# Route the touched nets only; every other wire stays as in F0. A touched net that F0
+# had keeps its F0 wire but for the branches into the pins that left it, and the router
+# adds only its new connections. With each whole wire routed anew, the beat data outputs
+# left the fft_* input nets that they had run beside, and fft_data[12] lost 4.4 fF of
+# coupling and 27 ps of hold at the slow corner. New wires keep three times the minimum
+# spacing: at the minimum, their coupling added up to 10 fF to the clock branches of the
+# fft_* input registers and took up to 10 ps off those registers' hold.
 create_ndr -name g0_apart -spacing {Metal2:Metal5 *3} -width {Metal2:Metal5 *1}
+set kept {}
 foreach name $touched {
   set net [[block] findNet $name]
   if {[dict exists $protected $net]} { error "g0: the change touches protected net $name" }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$net getWire] ne "NULL"} {
+    set old_iterms [expr {[dict exists $::departed $name] ? [dict get $::departed $name] : {}}]
+    dict set kept $name [kept_elements $net $old_iterms]
+    odb::dbWire_destroy [$net getWire]
+  }
   assign_ndr -ndr g0_apart -net $name
 }
 global_route -end_incremental
+set kept_count 0
+dict for {name elements} $kept {
+  if {![llength $elements]} continue
+  write_elements [[block] findNet $name] $elements
+  incr kept_count [llength $elements]
+}
+puts "g0: [dict size $kept] old nets, $kept_count of their wire elements kept"
 
 set held {}
 foreach net [[block] getNets] {
