@@ -2,22 +2,20 @@ PSYNC integration
 =================
 
 PSYNC is one flat hard block, ``psync``, on IHP SG13G2. It holds 16 SRAM
-macros and 72,112 placed cells (run 017), runs at 120 MHz on ``clk_core`` and
+macros and 72,028 placed cells (run 035), runs at 120 MHz on ``clk_core`` and
 drives its correction outputs on the 55.296 MHz ``clk_fe``. This note gives
 what the chip needs to place, feed, connect and time the block. Ports and
 their protocols are in the interface description (PSYNC interface, Ports),
 and the floorplan is derived in the specification (PSYNC specification,
 Floorplan).
 
-Sign-off figures come from the release sign-off of A0 (run 017), and those
-of C0 and D0 from their own sections. Run 035 laid every revision out again
-after an RTL change, in the same outlines and with every signal pin where
-release 1.5 has it (``make signoff`` checks A0's and C0's pins, and D0's to
-G0's follow C0's). Figures that these notes name from earlier runs describe
-release 1.5's layouts, and the README gives those of run 035's. Figures said to come from the views run
-were read from the views that ``make views`` wrote of the release layouts
-(see Views). C0 and D0 run at 120 and 130 MHz in a smaller outline, with the
-same ports and constraints file (Revision C0, Revision D0).
+Sign-off figures come from the whole release sign-offs of A0, B0 and F0 in
+run 036 and of C0, D0, E0 and G0 in run 037, each revision's in its own
+section. Figures said to come from the views run were read by
+``scripts/views_figures.py`` from the views that ``make views`` wrote of the
+delivered layouts in run 037 (see Views). C0 to G0 run in a smaller outline
+with the same ports and constraints file, D0 at 130 MHz and the others at
+120 MHz (Revision C0 and the sections after it).
 
 Outline and pins
 ----------------
@@ -59,11 +57,12 @@ long, and ``VSS`` has 85, all full height.
 
 TopMetal2 belongs to the chip, and the block draws nothing on it (run 017,
 TopMetal2 spacing check). The block's grid assumes that the chip's TopMetal2
-grid joins every TopMetal1 strap of both nets by TopVia2. The specification allows 3% static drop on
-each rail. Run 017 measured 0.090% (VDD) and 0.084% (VSS) with all 118 VDD
-and 85 VSS shapes held at the supply, so these figures cover the block's own
-grid only, and the drop of the chip's grid comes on top of them. The block
-took 87.5 mW on the workload run of run 017.
+grid joins every TopMetal1 strap of both nets by TopVia2. The specification
+allows 3% static drop on each rail. A0's sign-off (run 036) measured 0.081%
+(VDD) and 0.083% (VSS) with all 118 VDD and 85 VSS shapes held at the
+supply, so these figures cover the block's own grid only, and the drop of the
+chip's grid comes on top of them. The block took 87.4 mW on the workload run
+of the same sign-off.
 
 Layers
 ------
@@ -73,7 +72,7 @@ carry the signals, Metal5 also holds horizontal supply straps in the south
 band and the north street, and TopMetal1 holds the vertical straps. The
 abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
 routes over the block on TopMetal2 only. The block is not filled for density,
-and the DRC of run 017 did not check the density rules.
+and the sign-offs' DRC did not check the density rules.
 
 Clocks
 ------
@@ -88,29 +87,30 @@ both, shift mode  40.0         25 MHz      scan shift
 
 The two clocks are asynchronous to each other. The constraints take 0.25 ns
 of setup and 0.05 ns of hold uncertainty on every clock and derate cell and
-wire delays by 5% early and late. Run 017 measured a clock latency of
-2.04 ns, a skew of 0.246 ns, a port skew of 0.062 ns and a setup slack of
-+0.134 ns (func) and +1.525 ns (shift) at the slow corner. The hold slack was
-+0.253 ns at the slow corner and +0.087 ns at the fast one.
+wire delays by 5% early and late. A0's sign-off (run 036) measured a clock
+latency of 1.77 ns, a skew of 0.258 ns, a port skew of 0.154 ns and a setup
+slack of +0.315 ns (func) and +0.927 ns (shift) at the slow corner. The hold
+slack was +0.223 ns at the slow corner and +0.081 ns at the fast one.
 
 The timing models give each clock's tree delay from the port to the
 registers and the shortest period that the block's own paths allow. The
-figures below are for a rising clock at zero input slew, from the views run,
-and A0 and B0 give the same figures. ``clk_core`` spans about 1 ns between
+figures below are A0's, for a rising clock at zero input slew, from the views
+run. B0's are within 0.003 ns of them, but for its minimum ``clk_core``
+period at the slow corner, 7.991 ns. ``clk_core`` spans about 1 ns between
 its earliest and latest sinks because the SRAMs are clocked early (PSYNC
 specification, Memories).
 
 ======  ==============================  ==============================  ==================
 corner  ``clk_core`` tree, min to max   ``clk_fe`` tree, min to max     minimum period
 ======  ==============================  ==============================  ==================
-slow    1.104 to 2.119 ns               0.383 to 0.390 ns               8.201 / 3.097 ns
-typ     0.721 to 1.354 ns               0.245 to 0.252 ns               5.054 / 1.998 ns
-fast    0.504 to 0.930 ns               0.169 to 0.177 ns               3.302 / 1.375 ns
+slow    0.727 to 1.778 ns               0.255 to 0.260 ns               8.019 / 4.161 ns
+typ     0.497 to 1.159 ns               0.168 to 0.173 ns               5.017 / 2.645 ns
+fast    0.366 to 0.819 ns               0.120 to 0.125 ns               3.384 / 1.774 ns
 ======  ==============================  ==============================  ==================
 
 The minimum periods are given as ``clk_core`` / ``clk_fe``. At the slow
-corner, the 8.333 ns period less the +0.134 ns slack of run 017 is 8.199 ns,
-within 0.002 ns of the model's 8.201 ns.
+corner, the 8.333 ns period less the +0.315 ns slack of A0's sign-off is
+8.018 ns, within 0.001 ns of the model's 8.019 ns.
 
 Port budgets
 ------------
@@ -169,9 +169,10 @@ no carrier or configuration word is taken before that.
 Scan and test pins
 ------------------
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The floorplan check on the
-routed layout (``make signoff``, run 017) reports 16 chains, chains 0 to 14 of
-594 ``clk_core`` flops each and chain 15 of the 54 ``clk_fe`` flops.
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The scan shift of
+``make signoff`` on A0's final netlist (run 037) found 16 chains: chains 0
+to 14 of 594 or 595 ``clk_core`` flops (8,915 in all) and chain 15 of the 54
+``clk_fe`` flops.
 
 =============  =====  ============================================================
 pin            width  use
@@ -190,8 +191,8 @@ gate test enable and gated chain output, through each clock's own tree, so
 its change from shift to capture and back is timed (run 025). Each
 ``scan_out`` bit is gated by ``scan_en``, so it reads 0 in functional mode. In
 shift mode both clocks run at 25 MHz and the tester holds both resets high.
-The scan shift through all 16 chains of the final netlist passed in run 017.
-No test patterns ship with the block.
+The scan shift through all 16 chains of every revision's final netlist
+passed in run 037. No test patterns ship with the block.
 
 Clock-domain crossing
 ---------------------
@@ -205,9 +206,9 @@ and no hold check. The chip needs no constraint of its own for the crossing,
 but it must time ``clk_core`` and ``clk_fe`` as asynchronous clocks.
 
 The timer leaves these exceptions out of the timing models, because they end
-on the synchronizer inputs. A timing query on the views of the release layout
-found no path from an input port to those inputs in A0 or B0, so no arc of the
-models depends on them.
+on the synchronizer inputs. A fan-in query on A0's and B0's final netlists
+(run 037) found only register clock pins behind those 50 data inputs and no
+input port, so no arc of the models depends on them.
 
 SRAMs
 -----
@@ -217,22 +218,20 @@ macros have ``A_DLY`` tied to 1, ``A_BM`` to all ones, and ``A_BIST_EN`` with
 the other BIST inputs to 0 (PSYNC specification, Memories). None of their
 pins reach the block's ports, so the chip has no BIST access to them. A core
 reset leaves their contents as they are. Sign-off checked them as the kit's
-black boxes in DRC and LVS (run 017), so the chip's LVS needs the kit's
-views of both macros.
+black boxes in DRC and LVS, so the chip's LVS needs the kit's views of both
+macros.
 
 Views
 -----
 
-``make views`` writes the views of every revision, ``make views-a0`` those of
-A0 into ``build/views/a0`` and ``make views-b0`` those of B0 into
-``build/views/b0``. Each reads the routed database and the DEF that the layout
+``make views`` writes the views of all seven revisions, and ``make
+views-a0`` to ``make views-g0`` those of one, into ``build/views/a0`` to
+``build/views/g0``. Each reads the routed database and the DEF that the layout
 wrote with it. The views follow the database by a hash of its contents and
 never start the layout, so a revision whose database is missing fails. The
-same rules write C0's views with ``make views-c0`` into ``build/views/c0``
-and D0's with ``make views-d0`` into ``build/views/d0``, and ``make views``
-writes those of all four revisions. The views are built,
-not committed, and ``SHA256SUMS`` in each folder lists them. With ``make -j2``
-the views of A0 and B0 took 151 s, and C0's alone took 93 s.
+views are built, not committed, and ``SHA256SUMS`` in each folder lists them.
+With ``make -j3`` the views of A0, B0 and G0 took 241 s on a machine busy with
+sign-off runs (run 037).
 
 ============================  ==============================================================
 file                          contents and how it was made
@@ -273,12 +272,8 @@ They come from the shift constraints, in which ``test_mode`` is held high,
 ``scan_en`` is an input with its 10 ns budget and both clocks have a 40 ns
 period, so the chip uses them in its own shift mode, with ``test_mode`` held
 high and ``scan_en`` timed through the models' arcs, and the functional
-models everywhere else. Release 1.2 replaced the shift models and the shift
-constraints of A0, B0 and C0 with ones written from these constraints.
-Release 1.1's held ``scan_en`` high, so they had no arc on it. The layouts
-did not change, and A0's and B0's functional models, functional constraints,
-abstracts, netlists and GDS copies kept their digests (run 025). The functional models kept their names, so a model
-without ``shift`` in its name is always the functional one. The shift models
+models everywhere else. A model without ``shift`` in its name is always the
+functional one. The shift models
 add the clock-to-output arcs of the 16 ``scan_out`` pins, which read 0 in
 functional mode. Their other clock-to-output arcs match the functional
 models of the same corner within 0.01% in the views run. Flat timing with the
@@ -292,28 +287,27 @@ Note these limits of the shift models, all seen in the views run:
   models have none on ``scan_en``, which is held low there.
 - The scan flops check their data input whatever the scan enable, so the
   shift models also carry the setup and hold arcs of the functional inputs,
-  and their minimum period is that of the functional paths (8.201 ns for
-  ``clk_core`` at the slow corner), not that of the chains. Both fit easily
+  and their minimum period is that of the functional paths (8.019 ns for
+  ``clk_core`` at the slow corner in A0), not that of the chains. Both fit easily
   in the 40 ns shift period.
 - In shift the reset ports reach every flop. The models give ``rst_core_n``
-  a setup arc against ``clk_core`` (4.877 ns in A0 and 4.876 ns in B0 at the
+  a setup arc against ``clk_core`` (5.804 ns in A0 and 5.801 ns in B0 at the
   slow corner) in place of the one-period bound of the constraints.
 
 Each model's session writes the worst setup and hold slack of its corner and
 mode into its log (``logs/<corner>.log``, ``logs/shift_<corner>.log``). These
-sessions time without the input drivers. In the views run B0 was within
-0.002 ns of A0 on every figure below. A timing query on the A0 views found
-the worst shift setup path from ``rst_core_n`` to a flop's reset pin, under
-the one-period bound of the reset ports, so the 40 ns period does not set
-it. Run 017 gave +1.525 ns for the same check at the slow corner.
+sessions time without the input drivers, so their figures differ a little
+from the sign-off's (A0's +0.315 ns and +0.927 ns of setup at the slow
+corner). The table gives A0's and B0's figures from the views run. The hold
+slack was the same in both modes.
 
-======  ===========  ============  ============
-corner  func setup   shift setup   hold, both
-======  ===========  ============  ============
-slow    +0.133 ns    +1.563 ns     +0.253 ns
-typ     +1.598 ns    +4.184 ns     +0.149 ns
-fast    +2.255 ns    +5.635 ns     +0.087 ns
-======  ===========  ============  ============
+======  ======================  ======================  ======================
+corner  func setup, A0 / B0     shift setup, A0 / B0    hold, A0 / B0
+======  ======================  ======================  ======================
+slow    +0.314 / +0.342 ns      +0.977 / +0.977 ns      +0.222 / +0.222 ns
+typ     +1.632 / +1.631 ns      +3.798 / +3.798 ns      +0.133 / +0.133 ns
+fast    +2.269 / +2.269 ns      +5.321 / +5.321 ns      +0.081 / +0.081 ns
+======  ======================  ======================  ======================
 
 The written constraints are flat. They name the reference register of the
 port budgets and the slow library's ``sg13g2_buf_2`` as the input driver, and
@@ -333,19 +327,18 @@ stay in order with one model at the wrong corner, it also fails if any
 clock-to-output arc of a shift model differs by more than 2% from the same
 arc of the functional model of its corner, and if a shift model lacks the
 setup and hold arcs of a ``scan_in`` pin or the clock-to-output arc of a
-``scan_out`` pin. In the views run every A0 SPEF file held all 70,939 signal
-nets (70,969 in B0). The mean clock-to-output was 2.232 ns (slow), 1.391 ns
-(typ) and 0.919 ns (fast) over 222 arcs in the functional models of both
-revisions, and 2.309 ns (2.308 ns in B0), 1.442 ns and 0.954 ns over 254
-arcs in the shift models. The check failed on three altered copies of the A0
-views: with the slow shift model renamed as the fast one (mean 2.309 ns at
-fast and a 162% difference from the fast functional model), without the
-typical shift model, and with the slow functional model renamed as the slow
-shift one (no ``scan_out`` arcs).
+``scan_out`` pin. In the views run every A0 SPEF file held all 70,852 signal
+nets (70,882 in B0). The mean clock-to-output was 2.008 ns (slow), 1.258 ns
+(typ, 1.259 ns in B0) and 0.838 ns (fast) over 222 arcs in the functional
+models, and 2.069 ns (2.070 ns in B0), 1.302 ns and 0.871 ns over 254 arcs
+in the shift models. When the check was written (commit 62aa396) it failed
+on three altered copies of A0's views: with the slow shift model renamed as
+the fast one, without the typical shift model, and with the slow functional
+model renamed as the slow shift one.
 
-The B0 views come from the B0 database by the same steps. Its abstract came
-out byte for byte equal to A0's in the views run, since B0 changes only metal
-and vias inside the outline, and its cell name is also ``psync``.
+The B0 views come from the B0 database by the same steps. Its abstract is
+byte for byte A0's in the views run, since B0 changes only metal and vias
+inside the outline, and its cell name is also ``psync``.
 
 Revision C0
 -----------
@@ -378,12 +371,16 @@ them: ``VDD`` has 108 shapes, 99 of them the full core height and 9 of them
 16 um long over the SRAMs' supply bands, and ``VSS`` has 75, all full
 height. The chip's TopMetal2 grid must join every one of them, as for A0.
 
+C0's sign-off (run 037) measured a clock latency of 1.94 ns, a skew of
+0.161 ns, a port skew of 0.081 ns and a clock slew of 66 ps, a setup slack
+of +0.389 ns (func) and +1.101 ns (shift) at the slow corner, and a hold
+slack of +0.242 ns at the slow corner and +0.064 ns at the fast one. The
+drop was 0.089% on the worst rail and the power on the workload run 87.0 mW.
+
 C0's views are written by ``make views-c0`` and checked as A0's are. In the
-views run of release 1.2 the mean clock-to-output of its functional models
-was 2.239 ns (slow), 1.386 ns (typ) and 0.905 ns (fast) over 222 arcs, and
-2.281 ns, 1.415 ns and 0.928 ns over 254 arcs in its shift models. The
-figures that release 1.1 gave here came from views of an earlier C0 database,
-not of C0's release layout (run 025).
+views run the mean clock-to-output of its functional models was 2.236 ns
+(slow), 1.380 ns (typ) and 0.902 ns (fast) over 222 arcs, and 2.301 ns,
+1.423 ns and 0.933 ns over 254 arcs in its shift models.
 
 Revision D0
 -----------
@@ -392,7 +389,7 @@ D0 is C0's 130 MHz speed grade (PSYNC specification, Revision D0). Its
 outline, pins, pin layers, supply straps and power scheme are C0's, so it
 drops into the same slot: ``make d0-pins`` compares D0's abstract with C0's,
 and the two have the same outline (4,498.08 x 1,179.36 um) and all 245 pins
-with their 426 shapes equal (run 024). What the chip sees differently is the
+with their 426 shapes equal (run 037). What the chip sees differently is the
 core clock and the timing figures below.
 
 ================  ===========  ==========  ======================================
@@ -412,17 +409,20 @@ wire to every reset pin they reach, and the correction handshake's crossings
 budgets), not scaled with the period, so the neighbours keep the time they
 had and the block gives up the 0.641 ns inside.
 
-D0's release sign-off (run 026) measured a clock latency of 1.93 ns, a skew
-of 0.289 ns, a port skew of 0.159 ns and a clock slew of 68 ps, a setup slack
-of +0.081 ns (func) and +2.383 ns (shift) at the slow corner, and a hold
-slack of +0.222 ns at the slow corner and +0.065 ns at the fast one. The
-power on the workload run is 94.1 mW, against C0's 88.2 mW at 120 MHz.
+D0's release sign-off (run 037) measured a clock latency of 1.74 ns, a skew
+of 0.193 ns, a port skew of 0.117 ns and a clock slew of 53 ps, a setup slack
+of +0.152 ns (func) and +0.643 ns (shift) at the slow corner, and a hold
+slack of +0.213 ns at the slow corner and +0.085 ns at the fast one. The
+drop was 0.114% on the worst rail. The power on the workload run is 94.9 mW,
+against C0's 87.0 mW at 120 MHz.
 
 D0's views are written by ``make views-d0`` into ``build/views/d0``, with
 the functional models and constraints at 7.692 ns, and checked as A0's are.
 In the views run the mean clock-to-output of its functional models was
-2.302 ns (slow), 1.428 ns (typ) and 0.938 ns (fast) over 222 arcs, and
-2.356 ns, 1.465 ns and 0.965 ns over 254 arcs in its shift models.
+2.219 ns (slow), 1.368 ns (typ) and 0.891 ns (fast) over 222 arcs, and
+2.260 ns, 1.399 ns and 0.914 ns over 254 arcs in its shift models. The
+functional model's minimum ``clk_core`` period at the slow corner is
+7.540 ns.
 
 Revision E0
 -----------
@@ -432,33 +432,39 @@ function, ports, outline, pins, pin layers, supply straps, power scheme,
 constraints and clocks are C0's, so it drops into C0's slot: ``make e0-pins``
 compares E0's abstract with C0's, and the two have the same outline
 (4,498.08 x 1,179.36 um) and all 245 pins with their 426 shapes equal
-(run 029). What differs is inside: 116 clock gates where C0 has 22, and the
+(run 037). What differs is inside: 105 clock gates where C0 has 22, and the
 timing and power figures below.
 
 =====================  ============  ============
 figure                 C0            E0
 =====================  ============  ============
-power, workload run    88.2 mW       52.6 mW
-clock tree power       17.2 mW       10.7 mW
-clock gates            22            116
-setup, func, slow      +0.308 ns     +0.157 ns
-hold, fast             +0.075 ns     +0.089 ns
+power, workload run    87.0 mW       51.9 mW
+clock tree power       16.2 mW       9.4 mW
+clock gates            22            105
+setup, func, slow      +0.389 ns     +0.239 ns
+hold, fast             +0.064 ns     +0.056 ns
 =====================  ============  ============
 
-C0's figures are those of its release sign-off (run 026) and its power
-breakdown (run 027), E0's those of run 029. Every clock gate is
+Both columns come from the release sign-offs of run 037, the power read by
+``scripts/power_report.py`` from the sign-off's per-instance power. Every
+clock gate is
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so in shift mode every
 register is clocked and the 16 chains shift as in C0. The shift constraints
-time ``scan_en`` at the test enable of all 116 gates. Nothing changes for the
+time ``scan_en`` at the test enable of all 105 gates. Nothing changes for the
 chip's test program.
 
+E0's sign-off measured a clock latency of 2.19 ns, a skew of 0.285 ns, a
+port skew of 0.147 ns and a clock slew of 70 ps, a setup slack of +1.369 ns
+in shift at the slow corner and a hold slack of +0.219 ns at the slow corner.
+The drop was 0.068% on the worst rail.
+
 E0's views are written by ``make views-e0`` into ``build/views/e0`` and
-checked as A0's are. The mean clock-to-output of its functional models was
-2.437 ns (slow), 1.510 ns (typ) and 0.986 ns (fast) over 222 arcs, and
-2.475 ns, 1.540 ns and 1.011 ns over 254 arcs in its shift models, about
-0.2 ns later than C0's. E0's clock tree is 13 levels deep against C0's 10,
-and its mean latency at the slow corner is 2.08 ns against 1.78 ns (their
-release sign-offs).
+checked as A0's are. In the views run the mean clock-to-output of its
+functional models was 2.502 ns (slow), 1.544 ns (typ) and 1.003 ns (fast)
+over 222 arcs, and 2.563 ns, 1.587 ns and 1.034 ns over 254 arcs in its
+shift models, about 0.27 ns later than C0's, because its clock tree reaches
+the registers through the gates (mean latency 2.19 ns against C0's 1.94 ns
+at the slow corner).
 
 Revision F0
 -----------
@@ -476,19 +482,21 @@ item                 E0                                  F0
 product store        14 RM_IHPSG13_1P_512x64_c2_bm_bist  7 RM_IHPSG13_1P_1024x64_c2_bm_bist
 sign tables          2 RM_IHPSG13_1P_512x32_c2_bm_bist   2 RM_IHPSG13_1P_512x32_c2_bm_bist
 macro area           2,260,869 um2                       2,007,065 um2
-power, workload run  52.6 mW                             52.1 mW
+power, workload run  51.9 mW                             52.4 mW
 SRAM power           7.9 mW                              9.8 mW
-clock tree power     10.7 mW                             9.8 mW
-setup, func, slow    +0.157 ns                           +0.512 ns
-hold, fast           +0.089 ns                           +0.046 ns
+clock tree power     9.4 mW                              9.5 mW
+setup, func, slow    +0.239 ns                           +0.521 ns
+hold, fast           +0.056 ns                           +0.069 ns
 ===================  ==================================  ==================================
 
-E0's figures are those of its recorded run (run 029) and F0's those of its
-recorded run (run 031), both read by ``scripts/power_report.py`` from the
-sign-off's per-instance power. The SRAMs draw 1.9 mW more, since a read of the
-1024x64 takes 91.8 against 68.9 in the Liberty's internal power at typical,
-and the read mux and the clock tree draw about 0.9 mW less each, with half the
-banks behind them.
+E0's figures are those of its release sign-off in run 037 and F0's those of
+its release sign-off in run 036, the power read by ``scripts/power_report.py``
+from the sign-off's per-instance power. The SRAMs draw 1.9 mW more, since a
+read of the 1024x64 takes 91.8 against 68.9 in the Liberty's internal power at
+typical, and the read mux draws 0.9 mW less, with half the banks behind it.
+F0's sign-off measured a clock latency of 2.01 ns, a skew of 0.234 ns, a port
+skew of 0.131 ns and a clock slew of 59 ps, and a drop of 0.065% on the worst
+rail.
 
 ``make f0-pins`` compares F0's abstract with C0's. The outline, all 243 signal
 pins and every supply strap on the 60 um TopMetal1 pitch are equal (245 pins).
@@ -498,9 +506,10 @@ chip grid that joins the block on its TopMetal1 straps meets every regular
 strap where it met C0's.
 
 F0's views are written by ``make views-f0`` into ``build/views/f0`` and
-checked as the others are. The mean clock-to-output of its functional models
-was 2.508 ns (slow), 1.547 ns (typ) and 1.009 ns (fast) over 222 arcs, and
-2.582 ns, 1.595 ns and 1.042 ns over 254 arcs in its shift models.
+checked as the others are. In the views run the mean clock-to-output of its
+functional models was 2.216 ns (slow), 1.376 ns (typ) and 0.905 ns (fast)
+over 222 arcs, and 2.303 ns, 1.432 ns and 0.943 ns over 254 arcs in its
+shift models.
 
 Revision G0
 -----------
@@ -515,7 +524,7 @@ supply straps are F0's, and no cell was added, removed, moved or resized.
 
 Only metal and via layers differ from F0's masks. The layer XOR of G0's GDS
 against F0's (``make g0-xor``) is empty on every other layer, Cont included.
-The layers that differ are listed below, from run 033.
+The layers that differ are listed below, from run 037.
 
 =================  ======================================================
 layers              G0 against F0
@@ -524,16 +533,19 @@ equal               Activ, GatPoly, Cont, pSD, NWell, and every other base
                     layer; Metal1, TopVia1, TopMetal1 and every pin and
                     text layer
 differ              Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5,
-                    all inside (1,800, 304) to (2,835, 1,177) um
+                    all inside (1,864, 336) to (2,566, 1,176) um
 =================  ======================================================
 
 G0's views are written by ``make views-g0`` into ``build/views/g0`` and
-checked as the others are. Its abstract is byte for byte F0's, and
-``make g0-pins`` finds the outline, all 245 pins and 406 shapes equal. Its
-Liberty models give the same mean clock-to-output as F0's (2.508 ns slow,
-1.547 ns typ, 1.009 ns fast over 222 arcs in func). Its constraints differ
-from F0's only in the reference register of the port budgets, which the views
-take as the earliest-clocked register: the change's wires shift clock
-arrivals by a few picoseconds, so another register is earliest, with the same
-budgets. Power on the workload run is 52.2 mW (F0 52.1 mW) and the hold at
-every ``fft_*`` input is within 6 ps of F0's at the fast corner (run 033).
+checked as the others are. In the views run its abstract is byte for byte
+F0's, and ``make g0-pins`` finds the outline, all 245 pins and 406 shapes
+equal. Its functional models give a mean clock-to-output of 2.217 ns (slow),
+1.376 ns (typ) and 0.905 ns (fast) over 222 arcs, against F0's 2.216 ns,
+1.376 ns and 0.905 ns. Its constraints differ from F0's only in the reference
+register of the port budgets, which the views take as the earliest-clocked
+register: the change's wires shift clock arrivals by a few picoseconds, so
+another register is earliest, with the same budgets. G0's release sign-off
+(run 037) measured +0.521 ns of setup (func) at the slow corner and
++0.069 ns of hold at the fast one, as F0's did, and 52.5 mW on the workload
+run (F0 52.4 mW). At every ``fft_*`` input the hold is within 9.3 ps of F0's
+at the slow corner and 2.9 ps at the fast one (``make g0-hold``).

@@ -3,9 +3,9 @@ PSYNC releases
 
 The commit whose figures the README gives is not a release. It mends two
 faults in the RTL that every revision shares and lays out all seven
-revisions again, and it is signed off for the levels that the README names.
-Release 1.6 will be the first commit after it whose one clean ``make signoff
-SIGNOFF_FLAGS=--release`` signs off all seven.
+revisions again, and every revision passed a whole release sign-off in the
+working build. Release 1.6 will be the first commit after it whose one clean
+``make signoff SIGNOFF_FLAGS=--release`` signs off all seven.
 
 Since release 1.5
 -----------------
@@ -23,14 +23,18 @@ Since release 1.5
   signal pins of release 1.5's layouts from ``flow/pins/``, which D0 to G0
   share through C0, so every revision keeps its outline and pins. B0 takes
   30 spares of the new A0 and G0 42 of the new F0. G0's ECO stage now
-  follows hold buffers on the beat data nets, and B0's and G0's frozen lists
-  are written from their touched-net reports.
+  follows hold buffers on the beat data nets and keeps the F0 wire of every
+  net it touches but for the branches into pins that left it, so G0's input
+  hold stays within 20 ps of F0's (run 037). B0's and G0's frozen lists are
+  written from their touched-net reports.
 * Documents. The specification and the interface description state the new
   handshake and changed-bit rules, correct five statements and state
   fourteen port behaviours that were left open (PSYNC design review, P3).
-* Sign-off. The whole sign-offs of run 036 and the own checks of ``make
-  signoff`` ran in the working build, one sign-off at a time. The README
-  gives which levels passed and which had not run when this commit was made.
+* Sign-off. The whole release sign-offs of A0, B0 and F0 (run 036) and of
+  C0, D0, E0 and G0 (run 037) passed in the working build, one at a time, and
+  so did every own check of ``make signoff`` (run 037).
+* Views. ``make views`` wrote and checked the views of all seven revisions,
+  and the integration notes give their figures (run 037).
 
 Release 1.5
 -----------

@@ -599,8 +599,8 @@ placement every lane region then lies between 42.8% and 45.7%.
 Spare clusters follow A0's rules on C0's own grid: the same two cluster sizes,
 full clusters on every other lane-band point of the even grid rows, and small
 clusters elsewhere. The B0 changes are logic in C0, so no full clusters stand
-beside their flops. C0 has 420 clusters, 2.01% of the standard-cell area, and
-every cell lies within 70.2 um of one (run 020).
+beside their flops. C0 has 420 clusters, 2.00% of the standard-cell area, and
+every cell lies within 69.1 um of one (run 037's own checks).
 
 C0's repair also buffers every wire longer than 2 mm. ``test_mode`` reaches
 the reset bypass in the west region and one in the middle of the strip on a
@@ -649,8 +649,8 @@ instead, so none lies more than a lane and a half from the lanes it compares.
 The strip maximum compares the six group registers across the whole strip, so
 its 78 registers stand in lanes 11 and 12, which meet at the core's centre.
 With C0's pins, whose places suit C0's placement rather than D0's, the strip
-stage meets by 0.167 ns at sign-off, and D0's worst path, from the frame's
-pilot spacing into the store's last address, by 0.081 ns (run 024).
+stage, from a group magnitude into the strip register, is D0's worst path at
+sign-off, with +0.152 ns (run 037).
 
 The flow repairs at 7.692 ns, and every path above closed with no change to
 the RTL and no added cycle. The strip stage did not need the one spare cycle,
@@ -662,7 +662,7 @@ next state) were written and passed the testbench, but no timing report of
 D0's own layouts called for them, so D0 does not carry them.
 
 The registers moved to the middle lanes raise those lanes' fill at global
-placement to 48.2%, under the 50% bound (run 024). Spares follow C0's rules
+placement to 48.2%, under the 50% bound (run 035). Spares follow C0's rules
 on C0's grid.
 
 Revision E0
@@ -733,14 +733,14 @@ the common clock path from the capture-to-merge hold paths. Each bank's
 select, write and address, and the pattern taps' table write port, serve
 other work at any time (a gated ``write`` would keep its last 1 into the
 search and turn reads into writes). The configuration registers' write
-enables come late from ``cfg_in_*``, so synthesis gates them: it adds 31
-gates over 175 bits of ``u_cfg`` and leaves 8 bits in small sets as
-multiplexers. No activity steers synthesis or the clock tree.
+enables come late from ``cfg_in_*``, so synthesis gates them: it adds 21
+gates over 152 bits of ``u_cfg`` (run 035). No activity steers synthesis or
+the clock tree.
 
 Every gate, from the RTL or from synthesis, is ``sg13g2_slgcp_1``. The scan
 step connects every gate's test enable to ``scan_en`` and stops the flow if
 one is on another net or if a gate has no test enable, so the chains shift
-through all 116 gates. The clock tree keeps C0's slew target and cluster
+through all 105 gates. The clock tree keeps C0's slew target and cluster
 size, and its saving comes from the subtrees below the gates.
 
 Two kinds of check stand in for a sequential proof at the ports, which cannot
@@ -758,10 +758,10 @@ E0's layout reads C0's settings and then D0's, which place the peak search's
 registers at the group centres and the strip centre, and it takes every signal
 pin from C0's placed layout. The spare rules are C0's.
 
-E0's power on the workload run is 52.6 mW against C0's 88.2 mW (run 029).
-The flops draw 22.2 mW instead of 45.3 mW, the clock tree 10.7 mW instead of
-17.2 mW, and the SRAMs 7.9 mW instead of 10.8 mW, since their data inputs no
-longer move between writes. The gates themselves draw 0.27 mW.
+E0's power on the workload run is 51.9 mW against C0's 87.0 mW (run 037).
+The flops draw 22.6 mW instead of 45.3 mW, the clock tree 9.4 mW instead of
+16.2 mW, and the SRAMs 7.9 mW instead of 10.8 mW, since their data inputs no
+longer move between writes. The gates themselves draw 0.24 mW.
 
 Revision F0
 -----------
@@ -937,17 +937,22 @@ The counter's registers stand about 600 um south of the beat data register,
 near ``u_diff``'s index logic, so the decode is built there and only its
 output travels north. Each clear takes the nearest free MUX2 to its bit's
 register and loads, and the spine's small clusters hold one MUX2 each, so the
-clears reach out to 412 um (run 035). The worst path through the change, from
-the counter through the decode and a select into a late operand register,
-kept +1.440 ns of setup at the slow corner in release 1.5 (run 033) and
-keeps +0.767 ns on run 035's layout (run 036). The change's wires keep three
-times the minimum spacing on Metal2 to Metal5, to hold their coupling off the
-clock branches of the ``fft_*`` input registers. The ECO stage takes no spare that has another net's wire over a pin on Metal2
-or below, so that no neighbour is freed for the router. It never frees the
-``fft_*`` input nets or the start-of-symbol register's data input and output,
-because release 1.5's F0 had its thinnest hold (+0.046 ns at fast) on the
-``fft_sos`` input into that register. The register's scan data input hangs on ``beat_data[13]``,
-whose loads the change moves, so that net is rerouted.
+clears reach out to 412 um. The worst path through the change, from the
+counter through the decode and a select into a late operand register, keeps
++0.822 ns of setup at the slow corner (run 037).
+
+Every touched net that F0 had keeps its F0 wire, cut back only from the pins
+that left it, and the router adds the new connections. The beat data outputs
+run beside the ``fft_*`` input nets for long stretches. Routed anew, they
+left them, and the input buffer of ``fft_data[12]`` lost 4.4 fF of load and
+its hold into the beat data register 27 ps at the slow corner (run 037). New wires keep three times the minimum spacing on Metal2 to
+Metal5, to hold their coupling off the clock branches of the ``fft_*`` input
+registers. The ECO stage takes no spare that has another net's wire over a
+pin on Metal2 or below, so that no neighbour is freed for the router. It
+never frees the ``fft_*`` input nets up to their first registers or the
+start-of-symbol register's data input and output, so G0's input paths are
+F0's wires. The register's scan data input hangs on ``beat_data[13]``, whose
+loads the change moves, so that net is touched.
 
 Checks
 ~~~~~~

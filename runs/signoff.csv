@@ -112,15 +112,15 @@ psync_g0,c0_die_area_um2,5.30486e+06
 psync_g0,cell_area_um2,1.0552e+06
 psync_g0,core_area_um2,5.2596e+06
 psync_g0,die_area_um2,5.30486e+06
-psync_g0,e0_power_mw,52.5101
+psync_g0,e0_power_mw,52.5131
 psync_g0,excepted_endpoints,15612
 psync_g0,exceptions,9
-psync_g0,hold_slack_ns,0.068724
+psync_g0,hold_slack_ns,0.068875
 psync_g0,max_delays_ns,8.333
 psync_g0,period_ns,8.333
-psync_g0,power_mw,52.5101
+psync_g0,power_mw,52.5131
 psync_g0,search_cycles_six_passes,40755.8
-psync_g0,setup_slack_ns,0.520616
+psync_g0,setup_slack_ns,0.520774
 psync_g0,synth_cells,51946
 psync_g0,timed_endpoints,56013
-psync_g0,wire_length_um,5.59216e+06
+psync_g0,wire_length_um,5.59102e+06

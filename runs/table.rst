@@ -51,11 +51,14 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 034   release 1.5, clean, A0-F0    +0.134     0.00       +0.253/+0.087  --         0          3,418,473 um2 (53%)
 035   mended RTL, all seven        +0.315     0.00       +0.223/+0.081  --         0          3,415,487 um2 (53%)
 036   whole sign-offs, A0 PASS     +0.315     0.00       +0.223/+0.081  --         0          3,415,487 um2 (53%)
+037   G0 ECO kept wires, PASS      +0.521     0.00       +0.245/+0.069  --         0          3,054,518 um2 (58%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 035's row is A0's layout from the mended RTL with release 1.5's pins,
 from its recorded partial runs, and run 036's A0's whole release sign-off of
-that layout; their records give the other revisions'.
+that layout; their records give the other revisions'. Run 037's row is G0's layout
+with the kept wires, from its whole release sign-off; its record gives the
+whole sign-offs of C0, D0 and E0 on run 035's layouts.
 
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
 is over C0's own core. Run 029's row is E0's layout (trial 2), over C0's core;
