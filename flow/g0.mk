@@ -100,9 +100,9 @@ $(G0_LAYOUT)/change.png: $(G0_LAYOUT)/final.def g0/spares_used.rst scripts/pictu
 
 # Hold at every register that an fft_* input reaches, G0 against F0, on each one's
 # sign-off parasitics, one corner a session. The change moves no fft_* net, but its wires
-# shift their coupling: neighbours of the input nets that it reroutes leave, and its new
-# wires pass the registers' clock branches. That took up to 5 ps at fast and 18 ps at slow
-# in run 033, so a loss of more than 20 ps, or any negative slack, fails.
+# shift their coupling: its new wires pass the registers' clock branches, and old wires
+# that it reroutes can leave the input nets. A loss of more than 20 ps, or any negative
+# slack, fails; run 037's G0 lost at most 2.9 ps at fast and 9.3 ps at slow.
 G0_HOLD_TOLERANCE := 0.020
 SIGNOFF_OUT_F0 ?= build/signoff/psync_f0
 SIGNOFF_OUT_G0 ?= build/signoff/psync_g0
