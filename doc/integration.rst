@@ -55,8 +55,8 @@ specification, Floorplan). In the abstract of the views run ``VDD`` has 118
 shapes, 109 of them the full core height of 1,274.71 um and 9 of them 16 um
 long, and ``VSS`` has 85, all full height.
 
-TopMetal2 belongs to the chip, and the block draws nothing on it (run 017,
-TopMetal2 spacing check). The block's grid assumes that the chip's TopMetal2
+TopMetal2 belongs to the chip, and the block draws nothing on it (the
+TopMetal2 spacing check of ``make signoff``, run 037). The block's grid assumes that the chip's TopMetal2
 grid joins every TopMetal1 strap of both nets by TopVia2. The specification
 allows 3% static drop on each rail. A0's sign-off (run 036) measured 0.081%
 (VDD) and 0.083% (VSS) with all 118 VDD and 85 VSS shapes held at the

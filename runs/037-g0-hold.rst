@@ -150,8 +150,9 @@ complete equivalence proofs of all seven final netlists, B0's and G0's layer
 XORs with their probes, G0's reach check, spares and except list, and D0's,
 E0's, F0's and G0's abstracts against C0's and F0's.
 
-CI passed on a clean clone of commit b161291: 37 of 37 steps in 1,771 s, at
-nice 19 beside the sign-offs.
+CI passed on a clean clone of commit b161291 (37 of 37 steps in 1,771 s, at
+nice 19 beside the sign-offs) and again on commit 42f5000, which adds this
+record and the documents (1,150 s on an idle machine).
 
 Views
 -----
