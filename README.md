@@ -54,9 +54,11 @@ A0's RTL is that of commit 6e7a257 with `rtl/psync_cdc.sv` and
 Reading at the ports of release 1.5). B0's, C0's and D0's RTL is A0's with
 `eco/rtl.patch`, E0's is that with `e0/rtl.patch` as well, F0's that with
 `f0/rtl.patch` too and G0's that with `g0/rtl.patch`, and every final netlist
-is proved equal to its RTL (run 037's own checks). A0 to F0 are the layouts
-of run 035. G0 is the ECO of run 037 on run 035's F0, which keeps the wires of
-the nets it touches but for the branches into pins that left them.
+is proved equal to its RTL (run 037's own checks). The figures below are
+those of the layouts that this commit's flow builds. A0 to F0 are the layouts
+of run 035, from a flow unchanged since commit 13526e8. G0 is the ECO of
+commit 2e4bcde (run 037) on that F0, which keeps the wires of the nets it
+touches but for the branches into pins that left them.
 
 | target | specification | A0 | B0 | C0 | D0 | E0 | F0 | G0 |
 |---|---|---|---|---|---|---|---|---|
