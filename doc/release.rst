@@ -3,9 +3,12 @@ PSYNC releases
 
 The commit whose figures the README gives is not a release. It mends two
 faults in the RTL that every revision shares and lays out all seven
-revisions again, and every revision passed a whole release sign-off in the
-working build. Release 1.6 will be the first commit after it whose one clean
-``make signoff SIGNOFF_FLAGS=--release`` signs off all seven.
+revisions again. Every revision passed a whole release sign-off in the
+working build (runs 036 and 037). The one clean ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 14764ee (run 038) built the same layouts
+and signed off six of them, but B0's rtl check failed there on the inputs on
+which it had passed. Release 1.6 will be the first commit whose one clean
+run signs off all seven.
 
 Since release 1.5
 -----------------

@@ -52,6 +52,7 @@ run   stage reached                WNS (ns)   TNS (ns)   hold (ns)      overflow
 035   mended RTL, all seven        +0.315     0.00       +0.223/+0.081  --         0          3,415,487 um2 (53%)
 036   whole sign-offs, A0 PASS     +0.315     0.00       +0.223/+0.081  --         0          3,415,487 um2 (53%)
 037   G0 ECO kept wires, PASS      +0.521     0.00       +0.245/+0.069  --         0          3,054,518 um2 (58%)
+038   clean run, 6 PASS, B0 FAIL   +0.315     0.00       +0.223/+0.081  --         0          3,415,487 um2 (53%)
 ===== ============================ ========== ========== ============== ========== ========== =======================
 
 Run 035's row is A0's layout from the mended RTL with release 1.5's pins,
@@ -60,6 +61,8 @@ that layout; their records give the other revisions'. Run 037's row is G0's layo
 with the kept wires, from its whole release sign-off; its record gives the
 whole sign-offs of C0, D0 and E0 on run 035's layouts.
 
+Run 038's row is A0's sign-off in the clean release run; its record gives
+the other revisions', which equal runs 036 and 037, and B0's failed rtl check.
 Run 020 gives the flow's timing of C0 on sign-off's extraction, and its area
 is over C0's own core. Run 029's row is E0's layout (trial 2), over C0's core;
 its record gives trial 1's figures. Run 031 gives F0's layout (trial 6) over C0's core, and run 033

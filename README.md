@@ -43,11 +43,15 @@ with the spares that it takes, in `runs/035-g0-change.png`.
 ## Status
 
 All seven revisions pass their whole sign-offs with the release bars
-(SIGNOFF PASS): A0, B0 and F0 in run 036, and C0, D0, E0 and G0 in run 037.
-Every own check of `make signoff` passed on the same layouts in run 037,
-`make g0-hold` among them. The sign-offs ran one at a time in the working
-build folder, not as one `make signoff` from a clean checkout, so this commit
-is **not a release**. Release 1.6 waits for that clean run.
+(SIGNOFF PASS), A0, B0 and F0 in run 036 and C0, D0, E0 and G0 in run 037,
+on the layouts that this commit builds. Run 038, one clean `make signoff
+SIGNOFF_FLAGS=--release` of commit 14764ee, built the same seven layouts and
+gave SIGNOFF PASS at six levels, but B0's sign-off failed its rtl check on
+the inputs on which it passed in run 036, and the check reported 950
+registers on each side without a partner (`runs/038-release.rst`). Every
+other step of that run passed, own checks and `make g0-hold` among them, and
+its views of all seven were built and checked. This commit is therefore
+**not a release**: release 1.6 needs a clean run in which B0 passes too.
 
 A0's RTL is that of commit 6e7a257 with `rtl/psync_cdc.sv` and
 `rtl/psync_cfg.sv` changed as the design review asks (PSYNC design review,
@@ -99,16 +103,20 @@ targets), and the sign-off reports in `build/signoff/psync/`, `psync_b0/`,
 `make views` builds the hand-off views of all seven (GDS, LEF, Liberty of the
 functional and shift modes at three corners, netlist, SPEF, SDC of each
 mode), which the integration notes describe. Run 037 built them from the
-signed-off layouts, and every views check passed.
+signed-off layouts, and run 038 again from its clean build: every views check
+passed and the views gave the same figures (`runs/037-views.txt`).
 
 ### Open
 
-- No clean run: the layouts were built and signed off in the working build
-  folder, one sign-off at a time (runs 035 to 037), not by one `make signoff`
-  from a clean checkout. Release 1.6 needs that run, which now takes about six
-  hours: the seven whole sign-offs alone took 5 h 30 min in runs 036 and 037.
-- The bench's runs take 57 s together in the sign-off's bench check, over
-  the 40 s it asks for, because of the front-end reset sweep in
+- No clean release run signs off B0. In run 038, the one clean `make
+  signoff SIGNOFF_FLAGS=--release` (5 h 38 min), B0's rtl check read the RTL
+  a second, optimised way, which it had not done in run 036, and reported the
+  950 bits of the two-dimensional arrays of `u_diff` and `u_cfg` as unpaired
+  and 203 registers as different, on the same RTL, design file and final
+  netlist. B0's sign-off was not run again, and the cause was not traced
+  beyond the check's folder. The other six levels passed in that run.
+- The bench's runs take 48 to 96 s together in the sign-off's bench check
+  (run 038, A0 to G0), over the 40 s it asks for, because of the front-end reset sweep in
   `+test=resets` (42 frames) and the load sweep in `+test=frames`. Gatesim
   and mutants take longer for it (A0's whole sign-off took 62 minutes).
 - The front-end reset sweep takes the clock phase that each frame's length
